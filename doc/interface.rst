@@ -1,0 +1,487 @@
+Dundee-PUR interface
+====================
+
+Dundee-PUR takes the hits of the two arms of the forward-proton timing detector, one frame per bunch
+crossing from each arm, and the central tracker's vertices for the same crossing. It returns one record
+for each peak that it finds in the crossing's z-time histogram, with the vertex that the peak was
+matched to. This note gives everything that is seen at the ports and registers. Cycle numbers are
+rising edges of ``clk_core`` at which the pins are sampled.
+
+Ports
+-----
+
+All ports are synchronous to ``clk_core`` except ``reg_*``, which are synchronous to ``clk_reg``. Every
+output comes from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 137.5 MHz (7.2727 ns)
+   * - ``clk_reg``
+     - in
+     - 1
+     - Register-port clock, 40 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - Register-clock reset, active low, asserted asynchronously
+   * - ``hita_sof``, ``hita_eof``
+     - in
+     - 1, 1
+     - Arm A first and last beat of a frame
+   * - ``hita_xid``
+     - in
+     - 8
+     - Crossing number, read with ``hita_sof``
+   * - ``hita_valid``
+     - in
+     - 2
+     - Hit 0 and hit 1 of the beat are valid
+   * - ``hita_time0``, ``hita_time1``
+     - in
+     - 12, 12
+     - Hit times in TDC counts (unsigned)
+   * - ``hita_plane0``, ``hita_plane1``
+     - in
+     - 2, 2
+     - Detector plane of each hit
+   * - ``hitb_*``
+     - in
+     - 40
+     - Arm B, the same as arm A
+   * - ``vtx_valid``
+     - in
+     - 1
+     - A vertex beat is offered
+   * - ``vtx_ready``
+     - out
+     - 1
+     - The beat is taken at an edge where ``vtx_valid`` and ``vtx_ready`` are both high
+   * - ``vtx_last``
+     - in
+     - 1
+     - Last beat of the crossing's vertex frame
+   * - ``vtx_xid``
+     - in
+     - 8
+     - Crossing number, on every beat
+   * - ``vtx_lane``
+     - in
+     - 4
+     - Lanes 0 to 3 of the beat that hold a vertex
+   * - ``vtx_z0`` .. ``vtx_z3``
+     - in
+     - 4 x 8
+     - Vertex z of each lane, in histogram bins with 2 fraction bits
+   * - ``vtx_t0`` .. ``vtx_t3``
+     - in
+     - 4 x 8
+     - Vertex time of each lane, in histogram bins with 2 fraction bits
+   * - ``res_valid``
+     - out
+     - 1
+     - A record is on ``res_data`` in this cycle
+   * - ``res_data``
+     - out
+     - 40
+     - Result record
+   * - ``reg_req``, ``reg_wr``
+     - in
+     - 1, 1
+     - Register request level and direction (1 = write)
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 6, 16
+     - Register address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 16
+     - Acknowledge level and read data
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - Test controls, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains
+
+Hit frames
+----------
+
+Each arm sends one frame per crossing. A frame is 1 to 8 consecutive beats, one beat per cycle, with
+``sof`` on the first beat and ``eof`` on the last (both on a single-beat frame). ``xid`` is read on the
+``sof`` beat. A beat carries 0, 1 or 2 hits, marked by ``valid``. Hits are numbered in the order of
+arrival, hit 0 of a beat before hit 1, so an arm holds at most 16 hits for a crossing. Outside a frame
+``valid`` and ``eof`` are ignored.
+
+A frame is malformed, and is dropped with its hits, when:
+
+* its eighth beat has no ``eof`` (the frame would need a ninth beat). Beats up to the next ``sof`` are
+  then ignored;
+* a ``sof`` arrives before its ``eof``. The new ``sof`` is then judged as a new frame.
+
+Each malformed frame adds one to the arm's framing-error counter, and the crossing that it belonged to
+proceeds with that arm empty.
+
+Crossings and fill slots
+------------------------
+
+A crossing starts at the first accepted ``sof`` of either arm, which opens a fill slot of 256 cycles.
+Slot cycle 0 is the cycle in which that ``sof`` is sampled. The crossing takes the ``xid`` of the
+opening frame. The rules for every other ``sof``, judged at the cycle in which it is sampled, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - Outcome
+   * - No slot running and no sweep
+     - Opens a slot at once
+   * - Slot cycle 0 to 7 of the opening ``sof``, from the other arm, same ``xid``
+     - Joins the crossing
+   * - Slot cycle 0 to 7, other arm, different ``xid``, or the opening arm again
+     - Discarded and counted in ``FRAMES_DISCARDED``
+   * - Slot cycle 8 to 248
+     - Discarded and counted in ``FRAMES_DISCARDED``
+   * - Slot cycle 249 to 255
+     - Held. The next slot opens at slot cycle 256 with it
+   * - Slot cycle 256 or later
+     - The slot has ended. Opens a slot at once
+
+For a held ``sof`` the other arm's window of 7 cycles counts from the held ``sof``, not from the slot
+boundary. The other arm's ``sof`` is accepted if it is sampled within 7 cycles after the held one (in
+the old slot's last cycles or in the new slot), has the same ``xid``, and has not been judged
+already. A second held ``sof`` of the same arm, or one with a different ``xid``, is discarded and
+counted. This keeps a fixed skew between the arms from shutting one arm out after a single lost frame.
+
+If the other arm's window closes without an accepted frame, or the accepted frame turns out to be
+malformed, the crossing proceeds with that arm empty and the arm's framing-error counter adds one (a
+malformed frame is counted once, not twice). The record flag ``arm_missing`` is then set on every
+record of the crossing.
+
+Every accepted frame ends at the latest at slot cycle 14, so pairing starts at a fixed point of the
+slot.
+
+Histogram fill
+--------------
+
+Every hit is corrected by its arm's offset for its plane (12-bit two's complement, added modulo 4096).
+For each pair of an arm A hit and an arm B hit, with corrected times ``ta`` and ``tb``::
+
+   dt  = ta - tb                     (signed)
+   sum = ta + tb                     (twice the mean time)
+   z   = (dt  - ZLO) >> ZSHIFT       in the window when 0 <= dt - ZLO  and z < 64
+   t   = (sum - TLO) >> TSHIFT       in the window when 0 <= sum - TLO and t < 64
+
+A pair outside either window is counted in ``PAIRS_OUT_OF_WINDOW`` and does not enter the histogram.
+Bin ``(z, t)`` holds an 8-bit count that saturates at 255.
+
+Pairs are formed in groups of up to four, arm A hit ``i`` with arm B hits ``4k`` to ``4k+3``, in the
+order ``i`` major, ``k`` minor, for ``i`` below the number of A hits ``nA`` and ``4k`` below ``nB``. The
+histogram is stored as four banks of 256 words with four bins each: bank ``t[3:2]``, word
+``{z, t[5:4]}``, lane ``t[1:0]``. Pairs of one group that land in the same word are merged into one
+word update. A bank takes one word update a cycle. A group therefore needs as many cycles as the
+largest number of distinct words that it sends to one bank, and at least one cycle. Within a group a
+bank's updates go in the order of the first pair (lowest B hit) of each word.
+
+The fill has 228 issue cycles in each slot. The first group issues in the first, and each group issues
+in the cycle after the last update of the group before it. Updates that would issue after the 228th
+cycle are dropped, together with every pair that was not yet formed. A crossing's dropped-pair count
+is::
+
+   dropped = nA x nB - (pairs in written updates) - (out-of-window pairs of the groups that issued)
+
+where a group that issued is one whose first cycle falls within the 228. ``PAIRS_DROPPED`` adds the
+count. The record flag ``pairs_dropped`` is set on every record of a crossing whose count is not 0.
+With the hits spread evenly a full crossing of 256 pairs needs about 130 issue cycles. All 256 pairs
+in one bank at different words need 256, so 28 pairs are then dropped.
+
+Peaks
+-----
+
+The histogram is searched for 3x3 local maxima once the slot ends. Bins are ordered row by row,
+index ``z x 64 + t``. Bin ``(z, t)`` with height ``h`` is a peak when ``h > THRESHOLD``, ``h`` is
+greater than each of its earlier neighbours ``(z-1, t-1)``, ``(z-1, t)``, ``(z-1, t+1)`` and
+``(z, t-1)``, and not less than each of its later neighbours ``(z, t+1)``, ``(z+1, t-1)``,
+``(z+1, t)`` and ``(z+1, t+1)``. Neighbours outside the histogram count as 0. No two peaks touch, and
+a plateau gives one peak, its first bin.
+
+The crossing keeps the ``NPEAK`` highest peaks (``NPEAK`` is read from the ``ID`` register). Equal
+heights are ranked by index, the earlier bin first. Rank 0 is the highest peak.
+
+Vertex frames
+-------------
+
+The tracker sends one vertex frame per crossing: 1 to 16 beats with the crossing's ``xid`` on every
+beat and ``vtx_last`` on the last. Lane ``l`` of beat ``b`` (counted from 0 within the frame) is vertex
+index ``4b + l``; lanes whose ``vtx_lane`` bit is 0 hold no vertex. A frame also ends at its sixteenth
+beat. The coordinates are in histogram bins with 2 fraction bits, computed by the tracker with the
+same window settings as the crossing (see the commit register).
+
+``vtx_ready`` is high only while the matcher holds a crossing's peak list and has not taken the end of
+that crossing's frame. It rises about 525 cycles after the crossing starts, so the source must hold its
+frames until then. With crossings back to back up to 40 beats wait upstream.
+
+Beats are judged against the ``xid`` of the list that the matcher holds, with ``d = (vtx_xid - xid)``
+modulo 256: equal when ``d`` is 0, newer when ``d`` is 1 to 127, older when ``d`` is 128 to 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Outcome
+   * - Equal
+     - Taken into the frame
+   * - Older
+     - Taken and discarded, counted in ``VTX_BEATS_DISCARDED``
+   * - Newer, after the frame's last beat
+     - Taken and held for the next list, without error
+   * - Newer, before the frame's last beat
+     - Taken and held for the next list. The crossing closes with the vertices taken so far (none if
+       the frame had not started), counts one in ``VTX_FRAMES_MISSING`` and sets ``vtx_missing``
+   * - Next list arrives before the frame's last beat
+     - The crossing closes as in the row above
+
+A held beat is judged again against the next list when it is loaded. Because ``vtx_ready`` is
+registered, a beat after ``vtx_last`` can be taken in the next cycle; it is held as above.
+
+Matching
+--------
+
+The distance between peak ``(z, t)`` and a vertex ``(vz, vt)`` is::
+
+   d = min(255, |vz - (4z + 2)| + |vt - (4t + 2)|)
+
+Each peak keeps its two nearest vertices, ordered by distance and then by vertex index. The peaks are
+then assigned by greedy exclusive matching. In each step, among the peaks that are not yet assigned
+and still have a free candidate, the one with the smallest distance to its first free candidate wins,
+with ties going to the better-ranked peak. The winner is assigned its vertex, and that vertex is no
+longer free for any other peak. A peak whose two candidates are both taken stays unmatched.
+
+Records
+-------
+
+A crossing emits one record per peak, one per cycle and contiguous, ``last`` set on the final one.
+Assigned peaks come first, in the order of assignment; the unmatched peaks follow in rank order. A
+crossing with no peak emits one record with ``empty`` set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:32
+     - ``xid``
+     - Crossing number
+   * - 31
+     - ``last``
+     - Last record of the crossing
+   * - 30
+     - ``empty``
+     - The crossing has no peak. Fields 28:3 are 0
+   * - 29
+     - ``matched``
+     - The peak was assigned a vertex. Otherwise field 8:3 is 0
+   * - 28:23
+     - ``z``
+     - Peak z bin
+   * - 22:17
+     - ``t``
+     - Peak time bin
+   * - 16:9
+     - ``height``
+     - Peak bin count
+   * - 8:3
+     - ``vertex``
+     - Assigned vertex index within its frame
+   * - 2
+     - ``vtx_missing``
+     - The crossing closed without the end of its vertex frame
+   * - 1
+     - ``pairs_dropped``
+     - Pairs of the crossing were dropped at the end of its slot
+   * - 0
+     - ``arm_missing``
+     - An arm had no accepted, well-formed frame for the crossing
+
+Records of successive crossings leave in crossing order. Without bank contention the last record of a
+crossing leaves at most 640 cycles after its first hit, and one crossing can enter every 256 cycles.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``clk_reg``. The master sets
+``reg_addr``, ``reg_wr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack``
+rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops ``reg_req`` and
+``reg_ack`` falls. A new request may start once ``reg_ack`` is low. An access takes about 10
+``clk_reg`` cycles. Reads of unused addresses return 0, and writes to them or to read-only registers
+are ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xD5, ``NPEAK``
+     - [15:8] block code 0xD5, [7:0] peak-list length ``NPEAK``
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - 0
+     - [15:8] ``xid`` of the crossing that first used the last committed set, [2] a commit is pending,
+       [1] a commit has been applied since reset, [0] the reset sweep is running
+   * - 0x02
+     - ``COMMIT``
+     - RW
+     - 0
+     - [7:0] crossing number ``N``. A write requests that the written settings apply from crossing
+       ``N``
+   * - 0x08 .. 0x0B
+     - ``OFFSET_A0`` .. ``OFFSET_A3``
+     - RW
+     - 0
+     - [11:0] arm A time offset of planes 0 to 3, two's complement
+   * - 0x0C .. 0x0F
+     - ``OFFSET_B0`` .. ``OFFSET_B3``
+     - RW
+     - 0
+     - [11:0] arm B time offset of planes 0 to 3, two's complement
+   * - 0x10
+     - ``ZLO``
+     - RW
+     - 0xFF00
+     - [15:0] lower edge of the ``dt`` window, two's complement
+   * - 0x11
+     - ``ZSHIFT``
+     - RW
+     - 3
+     - [3:0] ``dt`` bin width as a power of two
+   * - 0x12
+     - ``TLO``
+     - RW
+     - 0
+     - [13:0] lower edge of the ``sum`` window
+   * - 0x13
+     - ``TSHIFT``
+     - RW
+     - 7
+     - [3:0] ``sum`` bin width as a power of two
+   * - 0x14
+     - ``THRESHOLD``
+     - RW
+     - 2
+     - [7:0] a peak must be higher than this
+   * - 0x20
+     - ``CROSSINGS``
+     - RC
+     - 0
+     - Crossings started
+   * - 0x21
+     - ``FRAME_ERR_A``
+     - RC
+     - 0
+     - Arm A frames missing from their crossing or malformed
+   * - 0x22
+     - ``FRAME_ERR_B``
+     - RC
+     - 0
+     - The same for arm B
+   * - 0x23
+     - ``FRAMES_DISCARDED``
+     - RC
+     - 0
+     - Frames discarded by the slot rules or during the reset sweep
+   * - 0x24
+     - ``PAIRS_OUT_OF_WINDOW``
+     - RC
+     - 0
+     - Pairs outside the z or time window
+   * - 0x25
+     - ``PAIRS_DROPPED``
+     - RC
+     - 0
+     - Pairs dropped at the end of a slot
+   * - 0x26
+     - ``VTX_BEATS_DISCARDED``
+     - RC
+     - 0
+     - Vertex beats older than the matcher's crossing
+   * - 0x27
+     - ``VTX_FRAMES_MISSING``
+     - RC
+     - 0
+     - Crossings closed without the end of their vertex frame
+   * - 0x28
+     - ``RECORDS``
+     - RC
+     - 0
+     - Records sent
+
+The settings registers (0x08 to 0x14) are a shadow set. A write changes the shadow value and a read
+returns it. The crossings use an active set, which takes the whole shadow set at the start of the first
+slot whose ``xid`` is ``N`` or newer (``(xid - N)`` modulo 256 below 128) after ``COMMIT`` is written,
+and keeps it until the next commit. The tracker converts its vertices with the same settings from the
+same crossing. Software writes the shadow registers, then ``COMMIT`` with a crossing number far enough
+ahead to reach the core before that crossing starts. A shadow write that reaches the core while a commit
+is pending is part of the set that the commit applies. A second ``COMMIT`` replaces a pending one.
+
+Counters (RC) are 16 bits and hold at 0xFFFF. A write of any value clears a counter. A read returns the
+value before the increments of the cycle in which the core performs it. When a clear and an increment
+fall in the same cycle, the counter holds that cycle's increment, so no event is lost.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in their own domain.
+
+After ``rst_core_n`` is released both histogram copies are cleared in a sweep. Counting cycle 0 as the
+first edge at which ``rst_core_n`` is sampled high, a ``sof`` sampled at cycle 250 or earlier is
+discarded and counted, one at cycles 251 to 257 is held and opens a slot at cycle 258, and from cycle
+258 the slot rules above apply. ``STATUS[0]`` is set during the sweep.
+
+A reset of one domain alone:
+
+* ``rst_core_n`` returns the registers, counters, settings and commit state to their reset values,
+  drops every crossing in flight and every held vertex beat, and holds ``vtx_ready`` and ``res_valid``
+  low. No hit, vertex or register access is taken while the core is in reset. A register access that
+  the port has already acknowledged completes with the value read before the reset. Any other access
+  waits and is performed once the core is out of reset.
+* ``rst_reg_n`` returns the register port to idle with ``reg_ack`` low. An access that the core has
+  already taken completes in the core with its own address and data. The port takes no new request
+  until the core's acknowledge of that access has fallen.
+
+Order of concurrent events
+--------------------------
+
+* Pairs of one group in the same word are merged into one update, and the bin adds them all at once
+  with saturation. Updates to one word in consecutive cycles see each other's results.
+* The fill and the readout of a bank never share a macro, because each bank has two copies and every
+  access carries the copy that it addresses. The last clear of a readout completes on its own copy after
+  the copies swap.
+* A setting written while a crossing runs changes only the shadow set. The running crossing keeps its
+  active set to its last record.
+* A counter read, increment and clear in one cycle behave as stated above.
+* Older vertex beats are discarded and newer ones held, as the vertex frame table says.
+* Frames during the reset sweep are discarded and counted, except those held in its last 7 cycles.

@@ -1,0 +1,254 @@
+Dundee-PUR design plan
+======================
+
+Dundee-PUR is the pileup resolver of the forward-proton timing trigger. For each bunch crossing it pairs
+the hits of the two arms, histograms the pairs in z and time, finds the histogram's peaks and matches
+them to the central tracker's vertices. It is one flat block on IHP SG13G2 with eight two-port SRAMs,
+closed at 137.5 MHz. What is seen at the ports and registers is in the interface note, which this plan
+does not repeat.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pur_ingress`` (``u_ingress_a``, ``u_ingress_b``)
+     - Edge registers at the arm's pins, framing checks, 16-hit buffer next to the pair generator, plane
+       offsets on the buffer's read port
+   * - ``pur_pairgen``
+     - Slot controller (crossing start, arm window, held ``sof``, reset sweep, slot end, copy swap,
+       crossing context) and the pair sequencer, one A hit with four B hits a cycle
+   * - ``pur_binner``
+     - ``dt`` and ``sum``, windows and shifts to a 6-bit z and t bin, three stages
+   * - ``pur_router``
+     - Bank, word and lane of each pair, merge of same-word pairs, one word update a bank a cycle,
+       issue window of 228 cycles, written and out-of-window counts
+   * - ``pur_bank`` (``u_bank0`` .. ``u_bank3``)
+     - Two macros (``u_copy0``, ``u_copy1``). Read-modify-write with forwarding on the fill copy,
+       readout and clear on the other, copy tag on every access, reset sweep
+   * - ``pur_peakfind``
+     - 3x3 local maxima of the readout stream, two-row line buffer, threshold, end-of-histogram marker
+   * - ``pur_peaklist``
+     - Candidate sorting pipeline, one-cycle merge into the sorted list of ``NPEAK``, hand-over register
+   * - ``pur_matcher``
+     - Vertex port, distances, two nearest per peak, greedy assignment, records
+   * - ``pur_resout``
+     - Result output register
+   * - ``pur_regs``
+     - Register-port front end on ``clk_reg``, request and acknowledge crossing, shadow and active
+       settings, commit, counters
+   * - ``pur_sram_2p``, ``pur_clock_gate``, ``pur_sync``, ``pur_reset_sync``
+     - Wrappers of the macro, the clock-gate cell and the synchronizers
+
+The pipeline of one crossing, in slot cycles, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot cycle
+     - Step
+   * - 0 to 14
+     - Frames arrive, at most 8 beats each, the second arm at most 7 cycles after the first
+   * - 16
+     - Pair sequencer starts (both frames are complete, missing or malformed by then)
+   * - 20 to 247
+     - Issue window of 228 cycles. A group reaches the router four cycles after the sequencer forms it
+   * - 248
+     - Issue stops, the hit buffers are released for the next crossing's frames
+   * - 256
+     - Copies swap, readout of the filled copy starts, the next slot may start
+   * - 256 to 511
+     - Readout of 16 bins a cycle, word ``w`` at readout cycle ``w``, clear one cycle later
+   * - about 522
+     - Row 63 judged, list merged and moved to the hand-over register
+   * - about 525
+     - Matcher loads the list, ``vtx_ready`` rises
+   * - about 545
+     - Last vertex beat of 16 taken, distances and candidates settled
+   * - about 562
+     - Last of up to 16 records sent
+
+The last record leaves about 562 cycles after the first hit, or about 578 when the previous crossing's
+records delay the hand-over, against the limit of 640. A crossing enters every 256 cycles whatever
+``NPEAK`` is.
+
+Slot controller
+~~~~~~~~~~~~~~~
+
+The controller in ``pur_pairgen`` sees each arm's ``sof`` after its edge register and decides in the
+same cycle whether the frame is accepted for the running crossing, held for the next one or
+discarded. The ingress writes only accepted and held beats into its buffer. A held frame is written
+from slot cycle 249 on, after the buffer is released. The controller keeps the crossing's context
+(``xid``, ``arm_missing``, ``pairs_dropped`` and the threshold copy) and hands it to the peak finder at
+the swap.
+
+At each slot start the controller pulses ``slot_start`` with the crossing's ``xid`` to ``pur_regs``,
+which applies a pending commit at that edge. Two cycles later ``settings_load`` has the ingress copy its
+arm's offsets, the binner the windows and shifts and the controller the threshold. These copies stay
+fixed until the next slot start, so the crossing is binned and searched with one set.
+
+Pair sequencer, binner and router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer reads one A hit and four B hits a cycle from the buffers, whose read ports add the plane
+offsets in a registered stage. The binner forms ``dt``, ``sum``, the window tests and the shifted bins in
+three registered stages. The router forms the group's word updates, merging pairs of one word, and
+holds the group while a bank has more than one update left. Its stall freezes the sequencer and the
+binner in the same cycle. The router counts the 228 issue cycles from the first group of the slot and
+stops issuing at the last, reports the crossing's written increments and out-of-window pairs, and the
+controller adds ``nA x nB`` minus both to ``PAIRS_DROPPED``.
+
+Bank
+~~~~
+
+Port A of both copies only reads and port B only writes. A fill update reads its word on port A of the
+fill copy, captures the read data in flip-flops at the macro's pins one cycle later, selects the
+forwarded value if an earlier update of the same word was written at or after the read, adds the four
+lane increments with saturation, and writes the sum on port B at the next edge. Two forwarding
+registers hold the sums written in the last two cycles, which covers every write from the read's own
+edge up to the update's own write (two ports on one address in one cycle give undefined read data).
+This read-modify-write is a one-cycle loop.
+
+The readout reads word ``w`` of the readout copy on port A and writes 0 to it on port B one cycle
+later. Every access carries the copy tag set when it is issued, so the clear of word 255, which lands in
+the first cycle of the next slot, still goes to its own copy. The fill's first access comes at least 20
+cycles after the swap.
+
+After reset a sweep writes 0 to every word of both copies on port B, 256 cycles, before any crossing
+is accepted.
+
+Peak finder and peak list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Readout cycle ``w`` delivers the 16 bins of row ``z = w >> 2``, ``t = 16 (w & 3)`` to
+``16 (w & 3) + 15``, bank ``b`` lane ``l`` holding ``t[3:0] = 4b + l``. A row takes four cycles. The
+peak finder keeps the two previous rows and judges a segment of row ``z - 1`` once the matching and the
+next segment of row ``z`` have arrived, so the right-hand neighbours are known. The stream's last word
+carries an end-of-histogram marker, on which row 63 is judged against a zero row. With crossings back to
+back this overlaps the next histogram's row 0, and otherwise it runs by itself for four cycles.
+
+At most 8 of one cycle's 16 bins are peaks, because no two peaks touch. The candidates are sorted by
+height in a pipeline ahead of the list. The merge of up to 8 sorted candidates into the sorted list of
+``NPEAK`` is a one-cycle loop. Candidates arrive in index order, so an equal height never displaces an
+entry already in the list. On the marker the finished list moves to the hand-over register, which
+holds one list until the matcher takes it.
+
+Matcher
+~~~~~~~
+
+``vtx_*`` are registered at the north edge with no logic in front of the first flip-flop, and
+``vtx_ready`` comes from a flip-flop. A hold register keeps one beat that belongs to a newer crossing.
+Each taken beat gives 4 x ``NPEAK`` distances in one stage, and each peak merges its four new distances
+into its two kept candidates in the next.
+
+The greedy step is the second one-cycle loop. Each peak's head is its first free candidate, so the
+minimum over all candidates is the minimum over the ``NPEAK`` heads. The heads are compared all against
+all (distance, then rank), which gives a one-hot winner. The exclusion update advances every other
+head that names the winner's vertex and kills every second candidate that names it. A tree over
+2 x ``NPEAK`` distances would take about 8.5 ns at the slow corner and is not used.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end on ``clk_reg`` captures address, direction and write data into holding registers when
+it sees ``reg_req`` high while idle, and raises its request level. The core sees the level through a
+two-flop synchronizer, performs the access, puts read data into a holding register and raises its
+acknowledge level. The front end sees the acknowledge through another synchronizer, loads
+``reg_rdata``, raises ``reg_ack`` and drops its request level at once, then waits for the acknowledge
+to fall and for ``reg_req`` to fall before it returns to idle. The holding registers have no reset, so a
+reset of either side cannot change a value that the other side is sampling. This gives the reset
+outcomes of the interface note: a core reset before the port has seen the acknowledge leaves the
+request level high, so the core performs the access again after its reset.
+
+Memories and bin mapping
+------------------------
+
+Each bank ``b`` holds the bins with ``t[3:2] = b`` in two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+(702.83 x 136.97 um, pins on one long edge, Metal1 to Metal4 blocked). Word ``{z, t[5:4]}`` holds lanes
+``t[1:0]`` 0 to 3 in bits 7:0 to 31:24. ``pur_sram_2p`` ties the BIST inputs inactive, ``A_DLY`` and
+``B_DLY`` to 1 and the bit masks to all ones, and captures ``A_DOUT`` in flip-flops at the pins.
+
+The macro's clock to output is 5.32 ns at the slow corner, which leaves about 1.1 ns of the 7.05 ns
+(period less uncertainty) for wire and skew to the capture flip-flops after 5% derate and setup. Hold on
+the macro's data inputs is about 1.0 ns at the slow corner, so every input pin needs delay on its hold
+path.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything except the register-port front end, which runs on ``clk_reg``. Clock gates
+(``sg13g2_slgcp_1`` in ``pur_clock_gate``, test enable on ``scan_en``) cover the matcher, the pair
+pipeline, the hit buffers and the register file.
+
+``rst_core_n`` and ``rst_reg_n`` are released through ``pur_reset_sync`` in their own domain. In test
+mode (``test_mode`` high) the reset pins drive the flip-flops past the synchronizers, so scan controls
+them.
+
+Scan is full, in eight chains of about 640 flip-flops stitched by location after global placement.
+The ``clk_reg`` flip-flops sit at the head of one chain, followed by a lockup latch
+(``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is 3:2 and is fixed at RTL freeze from 52% utilization::
+
+   core area = (synthesized cell area with scan + 8 x 96,268 um2 of macros) / 0.52
+
+For the trial netlist we take the planned 640,000 um2 of cells, which gives a core of about
+2,030 x 1,340 um and a die of 2,070 x 1,380 um with the core 20 um inside.
+
+* Each bank takes a corner of the core (bank 0 north-west, 1 north-east, 2 south-west, 3 south-east).
+  Its two macros are stacked with their pin edges facing an 80 um channel (copy 0 in R0 above, copy 1
+  in MX below), and the bank's logic is placed in that channel. A stack is 703 x 354 um with a 20 um
+  halo.
+* The rest is a cross of a horizontal spine about 620 um high and a vertical spine about 610 um wide.
+* Units are assigned to regions so that no region's cell area exceeds 60% of its placeable area before
+  the clock tree. The arm A ingress, both hit buffers, the pair sequencer, the binner and the router are
+  in the west arm, the router at its inner end. The peak finder and peak list are at the centre. The
+  arm B edge registers are at the east edge. The matcher covers the north arm and the inner end of the
+  east arm, with its vertex edge registers and distance stage under the vertex pins. The result
+  register, register port and test logic are in the south arm.
+* Arm A pins are on the west edge and arm B pins on the east edge, within the horizontal spine. Vertex
+  pins are on the north edge. Results, register port, clocks, resets and scan are on the south edge,
+  within the vertical spine.
+
+Power grid
+----------
+
+Metal1 carries the followpins. TopMetal1 vertical stripes over the whole core are the block's supply
+pins. Metal5 horizontal stripes over the macros reach their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins and cross the spines where the drop needs them. ``VDDARRAY!`` is on ``VDD``. TopMetal2 belongs to
+the chip, which feeds the grid with its TopMetal2 straps. Static IR drop is held to 3% on each rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``clk_core`` setup
+     - 7.2727 ns less 0.22 ns uncertainty and 5% derate on both sides, at ``slow_1p08V_125C``
+   * - ``clk_reg`` setup
+     - 25 ns less 0.75 ns uncertainty
+   * - Hold
+     - 0.05 ns at the slow and fast corners
+   * - Hit inputs
+     - 3.3 ns outside, about 3.7 ns inside to the edge registers
+   * - Vertex inputs and ``vtx_ready``
+     - 4.7 ns outside, about 2.35 ns inside, so edge registers with no logic
+   * - Results
+     - 2.9 ns outside
+   * - Register port
+     - 12.5 ns both ways on ``clk_reg``
+   * - ``clk_reg`` to ``clk_core`` crossings
+     - Bounded to one ``clk_core`` period, with no hold check
+
+The critical paths are the macro read into its capture flip-flops, the three one-cycle loops (bank
+read-modify-write, peak-list merge, greedy step) and the long runs between the bank channels and the
+units that feed and read them, which get a pipeline stage each way.
