@@ -132,8 +132,9 @@ A frame is malformed, and is dropped with its hits, when:
   then ignored;
 * a ``sof`` arrives before its ``eof``. The new ``sof`` is then judged as a new frame.
 
-Each malformed frame adds one to the arm's framing-error counter, and the crossing that it belonged to
-proceeds with that arm empty.
+A malformed frame that was accepted or held adds one to the arm's framing-error counter, and the
+crossing that it belonged to proceeds with that arm empty. A discarded frame is counted only in
+``FRAMES_DISCARDED``, whether it is malformed or not.
 
 Crossings and fill slots
 ------------------------
