@@ -134,8 +134,6 @@ module pur_regs
 
   logic [COUNTERS-1:0][8:0]  increment;
   logic [COUNTERS-1:0][15:0] count;
-  logic [COUNTERS-1:0][15:0] next_count;
-  logic [COUNTERS-1:0][16:0] total;
 
   // ==== REGISTER CLOCK ====
 
@@ -392,24 +390,23 @@ module pur_regs
   assign increment[CNT_RECORDS] = 9'(cnt_records);
 
   // A clear keeps the increment of its own cycle, so no event is lost.
-  always_comb begin
-    for (int index = 0; index < COUNTERS; index++) begin
-      total[index] = {1'b0, count[index]} + 17'(increment[index]);
-      if (write && hold_addr == ADDR_COUNTERS + 6'(index)) begin
-        next_count[index] = 16'(increment[index]);
-      end else if (total[index][16]) begin
-        next_count[index] = '1;
-      end else begin
-        next_count[index] = total[index][15:0];
-      end
-    end
-  end
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [16:0] total;
+    logic        clear;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      count <= '0;
-    end else begin
-      count <= next_count;
+    assign total = {1'b0, count[index]} + 17'(increment[index]);
+    assign clear = write && hold_addr == ADDR_COUNTERS + 6'(index);
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        count[index] <= '0;
+      end else if (clear) begin
+        count[index] <= 16'(increment[index]);
+      end else if (total[16]) begin
+        count[index] <= '1;
+      end else begin
+        count[index] <= total[15:0];
+      end
     end
   end
 
