@@ -1,0 +1,530 @@
+// Matches the peaks of a crossing to its vertices and forms its records.
+module pur_matcher
+  import pur_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    vtx_valid,
+  input  logic                    vtx_last,
+  input  logic [7:0]              vtx_xid,
+  input  logic [3:0]              vtx_lane,
+  input  logic [7:0]              vtx_z0,
+  input  logic [7:0]              vtx_z1,
+  input  logic [7:0]              vtx_z2,
+  input  logic [7:0]              vtx_z3,
+  input  logic [7:0]              vtx_t0,
+  input  logic [7:0]              vtx_t1,
+  input  logic [7:0]              vtx_t2,
+  input  logic [7:0]              vtx_t3,
+  output logic                    vtx_ready,
+  input  logic                    list_valid,
+  input  logic [NPEAK*PEAK_W-1:0] list_peaks,
+  input  logic [7:0]              list_xid,
+  input  logic                    list_arm_missing,
+  input  logic                    list_pairs_dropped,
+  output logic                    list_take,
+  output logic                    rec_valid,
+  output logic [RECORD_W-1:0]     rec_data,
+  output logic                    cnt_vtx_beats_discarded,
+  output logic                    cnt_vtx_frames_missing
+);
+
+  localparam int LANES = 4;
+  localparam int BEAT_W = 77;           // last, xid, lane, z, t
+  localparam int CHOICES = 2 + LANES;   // kept first and second, then the new lanes
+
+  typedef enum logic [1:0] {
+    IDLE,
+    COLLECT,
+    DRAIN,
+    EMIT
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic   clk_gated;
+  logic   gate_enable;
+
+  // VERTEX EDGE REGISTERS
+  logic                  edge_vtx_valid;
+  logic                  edge_vtx_last;
+  logic [7:0]            edge_vtx_xid;
+  logic [3:0]            edge_vtx_lane;
+  logic [LANES-1:0][7:0] edge_vtx_z;
+  logic [LANES-1:0][7:0] edge_vtx_t;
+  logic                  edge_vtx_ready;
+  logic                  ready_seen;    // vtx_ready at the edge that loaded the edge registers
+  logic                  ready_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_vtx_valid <= 1'b0;
+      edge_vtx_last <= 1'b0;
+      edge_vtx_xid <= '0;
+      edge_vtx_lane <= '0;
+      edge_vtx_z <= '0;
+      edge_vtx_t <= '0;
+      edge_vtx_ready <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      edge_vtx_valid <= vtx_valid;
+      edge_vtx_last <= vtx_last;
+      edge_vtx_xid <= vtx_xid;
+      edge_vtx_lane <= vtx_lane;
+      edge_vtx_z <= {vtx_z3, vtx_z2, vtx_z1, vtx_z0};
+      edge_vtx_t <= {vtx_t3, vtx_t2, vtx_t1, vtx_t0};
+      edge_vtx_ready <= ready_next;
+      ready_seen <= edge_vtx_ready;
+    end
+  end
+
+  assign vtx_ready = edge_vtx_ready;
+
+  // CLOCK GATE
+  assign gate_enable = state != IDLE || list_valid;
+
+  pur_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_gated)
+  );
+
+  // CROSSING
+  logic [NPEAK-1:0][PEAK_W-1:0] peaks;
+  logic [7:0]                   crossing_xid;
+  logic                         arm_missing;
+  logic                         pairs_dropped;
+  logic                         vtx_missing;
+  logic [3:0]                   beat_count;
+  logic                         load;
+
+  assign load = state == IDLE && list_valid;
+  assign list_take = load;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      peaks <= '0;
+      crossing_xid <= '0;
+      arm_missing <= 1'b0;
+      pairs_dropped <= 1'b0;
+    end else if (load) begin
+      peaks <= list_peaks;
+      crossing_xid <= list_xid;
+      arm_missing <= list_arm_missing;
+      pairs_dropped <= list_pairs_dropped;
+    end
+  end
+
+  // BEAT SOURCE
+  // A registered vtx_ready lets one more beat in after the frame closes, so
+  // up to two beats of a newer crossing are held: the one that closed the
+  // frame early and the one behind it. They are judged again, oldest first,
+  // when the next list is loaded, and vtx_ready stays low until they are.
+  logic [BEAT_W-1:0]      edge_beat;
+  logic [1:0][BEAT_W-1:0] held;
+  logic [1:0]             held_count;
+  logic [1:0]             held_count_next;
+  logic                   edge_taken;
+  logic                   collecting;
+  logic                   replay;
+  logic [BEAT_W-1:0]      beat;
+  logic                   beat_present;
+  logic                   beat_last;
+  logic [7:0]             beat_xid;
+  logic [3:0]             beat_lane;
+  logic [LANES-1:0][7:0]  beat_z;
+  logic [LANES-1:0][7:0]  beat_t;
+
+  assign edge_beat = {edge_vtx_last, edge_vtx_xid, edge_vtx_lane, edge_vtx_z, edge_vtx_t};
+  assign edge_taken = edge_vtx_valid && ready_seen;
+  assign collecting = state == COLLECT;
+  assign replay = collecting && held_count != 2'd0;
+  assign beat = replay ? held[0] : edge_beat;
+  assign beat_present = replay || edge_taken;
+  assign {beat_last, beat_xid, beat_lane, beat_z, beat_t} = beat;
+
+  // BEAT JUDGEMENT
+  logic [7:0] xid_offset;
+  logic       beat_same;
+  logic       beat_older;
+  logic       beat_newer;
+  logic       accept;
+  logic       discard;
+  logic       frame_end;
+  logic       close_missing;
+  logic       push;
+  logic       pop;
+
+  assign xid_offset = beat_xid - crossing_xid;
+  assign beat_same = xid_offset == 8'd0;
+  assign beat_older = xid_offset[7];
+  assign beat_newer = !beat_same && !beat_older;
+  assign accept = collecting && beat_present && beat_same;
+  assign discard = beat_present && (beat_older || (beat_same && !collecting));
+  assign frame_end = accept && (beat_last || beat_count == 4'd15);
+  assign close_missing = collecting && !frame_end && ((beat_present && beat_newer) || list_valid);
+  assign push = edge_taken && !replay && beat_newer;
+  assign pop = replay && !beat_newer;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (push) begin
+      held[held_count[0]] <= edge_beat;
+    end else if (pop) begin
+      held[0] <= held[1];
+    end
+  end
+
+  assign held_count_next = held_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      vtx_missing <= 1'b0;
+    end else if (load) begin
+      beat_count <= '0;
+      vtx_missing <= 1'b0;
+    end else begin
+      if (accept) begin
+        beat_count <= beat_count + 4'd1;
+      end
+      if (close_missing) begin
+        vtx_missing <= 1'b1;
+      end
+    end
+  end
+
+  // CONTROL
+  logic drain_count;
+  logic emit_last;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (list_valid) begin
+          state_next = COLLECT;
+        end
+      end
+      COLLECT: begin
+        if (frame_end || close_missing) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (drain_count) begin
+          state_next = EMIT;
+        end
+      end
+      default: begin
+        if (emit_last) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  assign ready_next = state_next == COLLECT && held_count_next == 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      drain_count <= 1'b0;
+      held_count <= '0;
+      cnt_vtx_beats_discarded <= 1'b0;
+      cnt_vtx_frames_missing <= 1'b0;
+    end else begin
+      state <= state_next;
+      drain_count <= state == DRAIN && !drain_count;
+      held_count <= held_count_next;
+      cnt_vtx_beats_discarded <= discard;
+      cnt_vtx_frames_missing <= close_missing;
+    end
+  end
+
+  // DISTANCE STAGE
+  logic [LANES-1:0][7:0] stage_z;
+  logic [LANES-1:0][7:0] stage_t;
+  logic [3:0]            stage_lane;
+  logic [3:0]            stage_beat;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_z <= '0;
+      stage_t <= '0;
+      stage_beat <= '0;
+    end else if (accept) begin
+      stage_z <= beat_z;
+      stage_t <= beat_t;
+      stage_beat <= beat_count;
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_lane <= '0;
+    end else begin
+      stage_lane <= beat_lane & {LANES{accept}};
+    end
+  end
+
+  logic [NPEAK-1:0][LANES-1:0][7:0] distance;
+  logic [3:0]                       distance_lane;
+  logic [3:0]                       distance_beat;
+
+  for (genvar p = 0; p < NPEAK; p++) begin : g_distance
+    logic [7:0] centre_z;
+    logic [7:0] centre_t;
+
+    assign centre_z = {peaks[p][19:14], 2'b10};
+    assign centre_t = {peaks[p][13:8], 2'b10};
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic [7:0] offset_z;
+      logic [7:0] offset_t;
+      logic [8:0] sum;
+
+      assign offset_z = stage_z[l] > centre_z ? stage_z[l] - centre_z : centre_z - stage_z[l];
+      assign offset_t = stage_t[l] > centre_t ? stage_t[l] - centre_t : centre_t - stage_t[l];
+      assign sum = {1'b0, offset_z} + {1'b0, offset_t};
+
+      always_ff @(posedge clk_gated or negedge rst_n) begin
+        if (!rst_n) begin
+          distance[p][l] <= '0;
+        end else begin
+          distance[p][l] <= sum[8] ? 8'hFF : sum[7:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_lane <= '0;
+      distance_beat <= '0;
+    end else begin
+      distance_lane <= stage_lane;
+      distance_beat <= stage_beat;
+    end
+  end
+
+  // KEPT CANDIDATES
+  // The first candidate of a peak is always its first free one, so the
+  // greedy step compares the first candidates only.
+  logic [NPEAK-1:0]      first_valid;
+  logic [NPEAK-1:0][7:0] first_distance;
+  logic [NPEAK-1:0][5:0] first_vertex;
+  logic [NPEAK-1:0]      second_valid;
+  logic [NPEAK-1:0][7:0] second_distance;
+  logic [NPEAK-1:0][5:0] second_vertex;
+  logic                  emitting;
+  logic                  any_win;
+  logic [5:0]            win_vertex;
+
+  assign emitting = state == EMIT;
+
+  for (genvar p = 0; p < NPEAK; p++) begin : g_kept
+    logic [CHOICES-1:0]           choice_valid;
+    logic [CHOICES-1:0][7:0]      choice_distance;
+    logic [CHOICES-1:0][5:0]      choice_vertex;
+    logic [CHOICES-1:0][CHOICES-1:0] ahead;   // [a][b]: choice a goes before choice b
+    logic [CHOICES-1:0]           pick_first;
+    logic [CHOICES-1:0]           pick_second;
+    logic                         new_first_valid;
+    logic [7:0]                   new_first_distance;
+    logic [5:0]                   new_first_vertex;
+    logic                         new_second_valid;
+    logic [7:0]                   new_second_distance;
+    logic [5:0]                   new_second_vertex;
+    logic                         first_hit;
+    logic                         second_hit;
+
+    assign choice_valid = {distance_lane, second_valid[p], first_valid[p]};
+    assign choice_distance = {distance[p], second_distance[p], first_distance[p]};
+    assign choice_vertex[0] = first_vertex[p];
+    assign choice_vertex[1] = second_vertex[p];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_new
+      assign choice_vertex[2+l] = {distance_beat, 2'(l)};
+    end
+
+    // Choices are in vertex order except the kept pair, which is sorted.
+    for (genvar a = 0; a < CHOICES; a++) begin : g_row
+      for (genvar b = 0; b < CHOICES; b++) begin : g_column
+        if (a == b) begin : g_self
+          assign ahead[a][b] = 1'b0;
+        end else if (a == 0 && b == 1) begin : g_kept_pair
+          assign ahead[a][b] = 1'b1;
+        end else if (a < b) begin : g_earlier
+          assign ahead[a][b] = choice_valid[a] ? !choice_valid[b] || choice_distance[a] <= choice_distance[b] : !choice_valid[b];
+        end else begin : g_later
+          assign ahead[a][b] = !ahead[b][a];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < CHOICES; b++) begin
+        logic [2:0] count;
+        count = '0;
+        for (int a = 0; a < CHOICES; a++) begin
+          count = count + 3'(ahead[a][b]);
+        end
+        pick_first[b] = count == 3'd0;
+        pick_second[b] = count == 3'd1;
+      end
+    end
+
+    always_comb begin
+      new_first_valid = 1'b0;
+      new_first_distance = '0;
+      new_first_vertex = '0;
+      new_second_valid = 1'b0;
+      new_second_distance = '0;
+      new_second_vertex = '0;
+      for (int c = 0; c < CHOICES; c++) begin
+        new_first_valid = new_first_valid | (pick_first[c] & choice_valid[c]);
+        new_first_distance = new_first_distance | ({8{pick_first[c]}} & choice_distance[c]);
+        new_first_vertex = new_first_vertex | ({6{pick_first[c]}} & choice_vertex[c]);
+        new_second_valid = new_second_valid | (pick_second[c] & choice_valid[c]);
+        new_second_distance = new_second_distance | ({8{pick_second[c]}} & choice_distance[c]);
+        new_second_vertex = new_second_vertex | ({6{pick_second[c]}} & choice_vertex[c]);
+      end
+    end
+
+    // Exclusion update: a first candidate that names the winner's vertex
+    // gives way to the second, and a second that names it is dropped.
+    assign first_hit = any_win && first_valid[p] && first_vertex[p] == win_vertex;
+    assign second_hit = any_win && second_valid[p] && second_vertex[p] == win_vertex;
+
+    always_ff @(posedge clk_gated or negedge rst_n) begin
+      if (!rst_n) begin
+        first_valid[p] <= 1'b0;
+        first_distance[p] <= '0;
+        first_vertex[p] <= '0;
+        second_valid[p] <= 1'b0;
+        second_distance[p] <= '0;
+        second_vertex[p] <= '0;
+      end else if (load) begin
+        first_valid[p] <= 1'b0;
+        second_valid[p] <= 1'b0;
+      end else if (emitting) begin
+        if (first_hit) begin
+          first_valid[p] <= second_valid[p] && !second_hit;
+          first_distance[p] <= second_distance[p];
+          first_vertex[p] <= second_vertex[p];
+          second_valid[p] <= 1'b0;
+        end else if (second_hit) begin
+          second_valid[p] <= 1'b0;
+        end
+      end else begin
+        first_valid[p] <= new_first_valid;
+        first_distance[p] <= new_first_distance;
+        first_vertex[p] <= new_first_vertex;
+        second_valid[p] <= new_second_valid;
+        second_distance[p] <= new_second_distance;
+        second_vertex[p] <= new_second_vertex;
+      end
+    end
+  end
+
+  // GREEDY STEP
+  // Every head is compared with every other, and ties go to the better rank.
+  logic [NPEAK-1:0]            done;
+  logic [NPEAK-1:0]            head;
+  logic [NPEAK-1:0][NPEAK-1:0] beats;       // [p][q]: head p wins against head q
+  logic [NPEAK-1:0]            win;
+
+  assign head = ~done & first_valid;
+
+  for (genvar p = 0; p < NPEAK; p++) begin : g_head
+    for (genvar q = 0; q < NPEAK; q++) begin : g_other
+      if (p == q) begin : g_self
+        assign beats[p][q] = 1'b1;
+      end else if (p < q) begin : g_better
+        assign beats[p][q] = first_distance[p] <= first_distance[q];
+      end else begin : g_worse
+        assign beats[p][q] = !beats[q][p];
+      end
+    end
+    assign win[p] = head[p] && &(beats[p] | ~head);
+  end
+
+  assign any_win = |win;
+
+  always_comb begin
+    win_vertex = '0;
+    for (int p = 0; p < NPEAK; p++) begin
+      win_vertex = win_vertex | ({6{win[p]}} & first_vertex[p]);
+    end
+  end
+
+  // RECORDS
+  // Once no head is left, the unmatched peaks follow in rank order.
+  logic [NPEAK-1:0]    pending;
+  logic [NPEAK-1:0]    lowest;
+  logic [NPEAK-1:0]    chosen;
+  logic [PEAK_W-1:0]   chosen_peak;
+  logic                record_last;
+  logic                record_empty;
+
+  assign pending = ~done;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int p = 0; p < NPEAK; p++) begin
+      lowest[p] = pending[p] && !seen;
+      seen = seen || pending[p];
+    end
+  end
+
+  assign chosen = any_win ? win : lowest;
+  assign record_last = (pending & ~chosen) == '0;
+  assign record_empty = pending == '0;
+  assign emit_last = emitting && record_last;
+
+  always_comb begin
+    chosen_peak = '0;
+    for (int p = 0; p < NPEAK; p++) begin
+      chosen_peak = chosen_peak | ({PEAK_W{chosen[p]}} & peaks[p]);
+    end
+  end
+
+  // Slots past the end of the list start as done.
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= '1;
+    end else if (load) begin
+      done <= ~list_peak_valid(list_peaks);
+    end else if (emitting) begin
+      done <= done | chosen;
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
+    end else if (emitting) begin
+      rec_data <= {crossing_xid, record_last, record_empty, any_win, chosen_peak, win_vertex, vtx_missing, pairs_dropped, arm_missing};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+    end else begin
+      rec_valid <= emitting;
+    end
+  end
+
+  function automatic logic [NPEAK-1:0] list_peak_valid(input logic [NPEAK*PEAK_W-1:0] entries);
+    for (int p = 0; p < NPEAK; p++) begin
+      list_peak_valid[p] = entries[PEAK_W*p +: 8] != 8'd0;
+    end
+  endfunction
+
+endmodule
