@@ -1,0 +1,8 @@
+# Commands of the synthesis, layout and equivalence tools, with their own options.
+THREADS ?= 8
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
+EQUIVALENCE = python3 tools/eqcheck.py --threads $(THREADS)
+DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+SIGNOFF = signoff
