@@ -1,0 +1,91 @@
+TOP := dundee_pur
+BUILD := build/$(TOP)
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SLOW_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
+SIGNAL_LAYERS := Metal2-Metal5
+
+# RTL
+# The file list comes from design.json; before it exists, every file in rtl/, packages first.
+ifeq ($(wildcard design.json),)
+RTL_DIR ?= rtl
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+else
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+SDC := constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place early eqcheck check-floorplan image FORCE
+
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/4_grid.odb
+place: $(RESULTS)/7_place.def
+image: $(BUILD)/layout.png
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage is
+# redone for new content and never for a new date.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+run_layout = @mkdir -p $(RESULTS) $(REPORTS) $(LOGS); \
+	echo "$(1)"; \
+	$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC)
+$(RESULTS)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(RESULTS) $(LOGS)
+	SYNTH_DIR=$(RESULTS)/synth TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
+	    SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	cp $(RESULTS)/synth/synth.v $@
+
+# FLOORPLAN
+$(STAMPS)/floorplan.sum: $(RESULTS)/synth.v flow/load.tcl flow/floorplan.tcl $(SDC)
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_layout,floorplan,NETLIST=$(RESULTS)/synth.v WRITE_DEF=1)
+
+$(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl
+$(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call run_layout,scan_swap,IN_DB=$(RESULTS)/1_floorplan.odb)
+
+$(STAMPS)/taps.sum: $(RESULTS)/2_scan_swap.odb flow/load.tcl flow/taps.tcl
+$(RESULTS)/3_taps.odb: $(STAMPS)/taps.sum
+	$(call run_layout,taps,IN_DB=$(RESULTS)/2_scan_swap.odb)
+
+$(STAMPS)/grid.sum: $(RESULTS)/3_taps.odb flow/load.tcl flow/grid.tcl
+$(RESULTS)/4_grid.odb: $(STAMPS)/grid.sum
+	$(call run_layout,grid,IN_DB=$(RESULTS)/3_taps.odb)
+
+# PLACEMENT
+$(STAMPS)/global_place.sum: $(RESULTS)/4_grid.odb flow/load.tcl flow/global_place.tcl
+$(RESULTS)/5_global_place.odb: $(STAMPS)/global_place.sum
+	$(call run_layout,global_place,IN_DB=$(RESULTS)/4_grid.odb)
+
+$(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb $(RESULTS)/synth.v flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl
+$(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
+
+$(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/place.tcl
+$(RESULTS)/7_place.def: $(STAMPS)/place.sum
+	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)

@@ -1,0 +1,32 @@
+# LIBRARIES AND DESIGN
+set_thread_count $::env(THREADS)
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+
+if {[info exists ::env(IN_DB)]} {
+    read_db $::env(IN_DB)
+} else {
+    foreach lef $::env(LEFS) {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+
+# CONSTRAINTS AND WIRES
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The layout keeps the scan and clock-gate cells for the steps that place them, and the
+# drive-2 reset flip-flop out as the platform does.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+
+proc save_stage {name} {
+    write_db $::env(RESULTS)/$name.odb
+    if {[info exists ::env(WRITE_DEF)]} {
+        write_def $::env(RESULTS)/$name.def
+    }
+}

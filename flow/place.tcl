@@ -1,0 +1,55 @@
+source [file dirname [info script]]/load.tcl
+
+# PLACEMENT AFTER THE STITCH
+# The stitch moved no cell but added the lockup latch and the output buffers, and the chains pull on the
+# flip-flops; an incremental pass keeps the first placement and regions.
+global_placement -incremental -density 0.65
+
+# ELECTRICAL AND TIMING REPAIR
+# Nets under case analysis (scan_en, test_mode) are buffered too, so that scan_en gets its tree.
+source [file dirname [info script]]/regions.tcl
+estimate_parasitics -placement
+repair_design -case_ports
+join_regions
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+join_regions
+detailed_placement
+check_placement -verbose
+
+save_stage 7_place
+write_verilog $::env(RESULTS)/7_place.v
+
+# REPORTS
+# Timing at the slow corner in functional mode, with derates and uncertainty, and ideal clocks.
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+check_setup -verbose > $reports/place_check_setup.rpt
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_worst_slack -min >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# Utilization of each region by the cells that it holds
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $reports/place_regions.rpt w]
+puts $report [format "%-8s %12s %12s %6s" region cells_um2 room_um2 fill]
+foreach region [$block getRegions] {
+    set room 0.0
+    foreach box [$region getBoundaries] {
+        set room [expr {$room + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+    }
+    set area 0.0
+    foreach inst [$region getRegionInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    puts $report [format "%-8s %12.0f %12.0f %5.1f%%" [$region getName] $area $room [expr {100 * $area / $room}]]
+}
+close $report
