@@ -1,0 +1,108 @@
+Dundee-PUR integration notes
+============================
+
+Dundee-PUR is one flat hard block with eight SRAM macros inside. The chip carries one instance. These
+notes give what the chip and its neighbours must provide, in addition to the port list and the
+register map of the interface note.
+
+Clocks and resets
+-----------------
+
+* ``clk_core`` runs at 137.5 MHz and ``clk_reg`` at 40 MHz. They are asynchronous to each other, and the
+  block synchronizes every signal that crosses between them.
+* ``rst_core_n`` and ``rst_reg_n`` may be asserted at any time, asynchronously, and each may be asserted
+  alone. Each is released through a synchronizer inside the block, so release needs no timing from the
+  chip.
+* In scan shift both clock pins are driven at 25 MHz in phase by the tester, with ``test_mode`` and
+  ``scan_en`` high. ``test_mode`` and ``scan_en`` must be held low in functional operation.
+
+Port budgets
+------------
+
+The block is timed with every input driven by ``sg13g2_buf_2`` and every output loaded with 10 fF,
+because the neighbouring blocks abut its edges. Delays count from the mean clock arrival at the
+block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside delay, max
+     - Min
+   * - ``hita_*``
+     - west
+     - ``clk_core``
+     - 3.3 ns in
+     - 0 ns
+   * - ``hitb_*``
+     - east
+     - ``clk_core``
+     - 3.3 ns in
+     - 0 ns
+   * - ``vtx_*`` inputs, ``vtx_ready``
+     - north
+     - ``clk_core``
+     - 4.7 ns in, 4.7 ns out
+     - 0 ns
+   * - ``res_*``
+     - south
+     - ``clk_core``
+     - 2.9 ns out
+     - 0 ns
+   * - ``reg_*``
+     - south
+     - ``clk_reg``
+     - 12.5 ns in, 12.5 ns out
+     - 0 ns
+   * - clocks, resets, ``test_mode``, ``scan_*``
+     - south
+     - 
+     - 
+     - 
+
+The vertex inputs and ``vtx_ready`` have 65% of the period outside the block, because the link receiver
+to the north spends most of the cycle on alignment and its elastic buffer. They are therefore
+registered at the north edge with no logic in front of the first flip-flop.
+
+Vertex source
+-------------
+
+The matcher raises ``vtx_ready`` only while it holds a crossing's peak list, about 525 cycles after
+the crossing starts. The vertex source must hold each frame until then. With crossings back to back
+this is up to 40 beats (two and a half frames) waiting upstream, so the link receiver's buffer must hold
+at least 40 beats of 78 bits. A frame that is late by more than one crossing is discarded as stale and
+counted. The source must keep ``vtx_xid`` equal to the crossing number on every beat and may offer the
+next frame's first beat right after ``vtx_last``.
+
+Crossing numbers and settings
+-----------------------------
+
+Both arms and the tracker number the crossings with the same 8-bit ``xid``. Software changes the
+window settings as follows, so that the block and the tracker switch on one agreed crossing:
+
+#. Write the new offsets, windows, shifts and threshold. They go to the shadow set.
+#. Write ``COMMIT`` with a crossing number ``N`` far enough ahead that the write reaches the block
+   before crossing ``N`` starts. One register access takes about 10 ``clk_reg`` cycles, so 8 crossings
+   (2,048 ``clk_core`` cycles) ahead is ample.
+#. Tell the tracker to convert its vertices with the new settings from crossing ``N``.
+#. ``STATUS[1]`` and ``STATUS[15:8]`` confirm the crossing that first used the set.
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 vertical stripes over the whole core. TopMetal2 belongs to
+the chip. The chip feeds ``VDD`` and ``VSS`` through its TopMetal2 straps at the crossings with the
+block's TopMetal1 stripes. The static IR-drop limit of 3% per rail is shared between the chip's grid
+and the block's. The block's share and the strap pitch that it was analysed with are given with the
+power-grid results in the run records.
+
+Physical
+--------
+
+* The outline is a 3:2 rectangle, fixed at RTL freeze.
+* Signals route on Metal1 to Metal5 inside the block. The chip may route over the block on TopMetal2
+  only.
+* Pins are on Metal3 (north and south edges) and Metal2 (west and east edges), placed within the spines
+  of the floorplan.
