@@ -298,7 +298,9 @@ module pur_regs
   assign commit_write = write && hold_addr == ADDR_COMMIT;
 
   // SETTINGS CLOCK GATE
-  assign settings_enable = write || apply;
+  // The gate also opens while the core is in reset. A reset that is low from the first instant makes no
+  // edge, and the gated flip-flops would then keep their start values in simulation.
+  assign settings_enable = write || apply || !rst_core_n;
 
   pur_clock_gate u_settings_gate (
     .clk         (clk_core),
