@@ -198,7 +198,7 @@ module pur_matcher
   end
 
   // CONTROL
-  logic drain_count;
+  // The last beat's distances are merged in the one DRAIN cycle.
   logic emit_last;
 
   always_comb begin
@@ -215,9 +215,7 @@ module pur_matcher
         end
       end
       DRAIN: begin
-        if (drain_count) begin
-          state_next = EMIT;
-        end
+        state_next = EMIT;
       end
       default: begin
         if (emit_last) begin
@@ -232,13 +230,11 @@ module pur_matcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      drain_count <= 1'b0;
       held_count <= '0;
       cnt_vtx_beats_discarded <= 1'b0;
       cnt_vtx_frames_missing <= 1'b0;
     end else begin
       state <= state_next;
-      drain_count <= state == DRAIN && !drain_count;
       held_count <= held_count_next;
       cnt_vtx_beats_discarded <= discard;
       cnt_vtx_frames_missing <= close_missing;
@@ -246,31 +242,6 @@ module pur_matcher
   end
 
   // DISTANCE STAGE
-  logic [LANES-1:0][7:0] stage_z;
-  logic [LANES-1:0][7:0] stage_t;
-  logic [3:0]            stage_lane;
-  logic [3:0]            stage_beat;
-
-  always_ff @(posedge clk_gated or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_z <= '0;
-      stage_t <= '0;
-      stage_beat <= '0;
-    end else if (accept) begin
-      stage_z <= beat_z;
-      stage_t <= beat_t;
-      stage_beat <= beat_count;
-    end
-  end
-
-  always_ff @(posedge clk_gated or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_lane <= '0;
-    end else begin
-      stage_lane <= beat_lane & {LANES{accept}};
-    end
-  end
-
   logic [NPEAK-1:0][LANES-1:0][7:0] distance;
   logic [3:0]                       distance_lane;
   logic [3:0]                       distance_beat;
@@ -287,8 +258,8 @@ module pur_matcher
       logic [7:0] offset_t;
       logic [8:0] sum;
 
-      assign offset_z = stage_z[l] > centre_z ? stage_z[l] - centre_z : centre_z - stage_z[l];
-      assign offset_t = stage_t[l] > centre_t ? stage_t[l] - centre_t : centre_t - stage_t[l];
+      assign offset_z = beat_z[l] > centre_z ? beat_z[l] - centre_z : centre_z - beat_z[l];
+      assign offset_t = beat_t[l] > centre_t ? beat_t[l] - centre_t : centre_t - beat_t[l];
       assign sum = {1'b0, offset_z} + {1'b0, offset_t};
 
       always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -306,8 +277,8 @@ module pur_matcher
       distance_lane <= '0;
       distance_beat <= '0;
     end else begin
-      distance_lane <= stage_lane;
-      distance_beat <= stage_beat;
+      distance_lane <= beat_lane & {LANES{accept}};
+      distance_beat <= beat_count;
     end
   end
 

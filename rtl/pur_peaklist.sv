@@ -21,49 +21,10 @@ module pur_peaklist
 
   localparam int SLOTS = 8;
 
-  // RANK OF EACH CANDIDATE
-  // Slots are in bin order, so a tie goes to the lower slot.
+  // SORTED BATCH
+  // Slots are in bin order, so a tie in height goes to the lower slot.
   logic [SLOTS-1:0][7:0] height;
   logic [SLOTS-1:0][2:0] rank;
-
-  assign height = cand_height;
-
-  always_comb begin
-    rank = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (i < j) begin
-          rank[j] = rank[j] + 3'(height[i] >= height[j]);
-        end else if (i > j) begin
-          rank[j] = rank[j] + 3'(height[i] > height[j]);
-        end
-      end
-    end
-  end
-
-  logic [SLOTS-1:0][7:0] ranked_height;
-  logic [SLOTS-1:0][2:0] ranked_rank;
-  logic [SLOTS-1:0]      ranked_odd;
-  logic [7:0]            ranked_word;
-  logic                  ranked_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ranked_height <= '0;
-      ranked_rank <= '0;
-      ranked_odd <= '0;
-      ranked_word <= '0;
-      ranked_last <= 1'b0;
-    end else begin
-      ranked_height <= height;
-      ranked_rank <= rank;
-      ranked_odd <= cand_odd;
-      ranked_word <= cand_word;
-      ranked_last <= cand_last;
-    end
-  end
-
-  // SORTED BATCH
   logic [SLOTS-1:0][7:0] sorted_height_next;
   logic [SLOTS-1:0][3:0] sorted_bin_next;
   logic [SLOTS-1:0][7:0] sorted_height;
@@ -71,14 +32,39 @@ module pur_peaklist
   logic [7:0]            sorted_word;
   logic                  sorted_last;
 
+  logic [SLOTS-1:0][SLOTS-1:0] ahead;      // [i][j]: slot i sorts before slot j
+
+  assign height = cand_height;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_row
+    for (genvar j = 0; j < SLOTS; j++) begin : g_column
+      if (i == j) begin : g_self
+        assign ahead[i][j] = 1'b0;
+      end else if (i < j) begin : g_earlier
+        assign ahead[i][j] = height[i] >= height[j];
+      end else begin : g_later
+        assign ahead[i][j] = !ahead[j][i];
+      end
+    end
+  end
+
+  always_comb begin
+    rank = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        rank[j] = rank[j] + 3'(ahead[i][j]);
+      end
+    end
+  end
+
   always_comb begin
     sorted_height_next = '0;
     sorted_bin_next = '0;
     for (int r = 0; r < SLOTS; r++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        if (ranked_rank[j] == 3'(r)) begin
-          sorted_height_next[r] = sorted_height_next[r] | ranked_height[j];
-          sorted_bin_next[r] = sorted_bin_next[r] | {3'(j), ranked_odd[j]};
+        if (rank[j] == 3'(r)) begin
+          sorted_height_next[r] = sorted_height_next[r] | height[j];
+          sorted_bin_next[r] = sorted_bin_next[r] | {3'(j), cand_odd[j]};
         end
       end
     end
@@ -93,8 +79,8 @@ module pur_peaklist
     end else begin
       sorted_height <= sorted_height_next;
       sorted_bin <= sorted_bin_next;
-      sorted_word <= ranked_word;
-      sorted_last <= ranked_last;
+      sorted_word <= cand_word;
+      sorted_last <= cand_last;
     end
   end
 
