@@ -21,10 +21,11 @@ module pur_peakfind (
   output logic        done_pairs_dropped
 );
 
-  // Word K is judged five cycles after it arrives, once the next row's
-  // matching word and the bin after it are known. Every pair of neighbours
-  // shares one comparator, seen from the newer word in stage 0, and each
-  // result is folded into the flags of the older word where it applies.
+  // The banks deliver a histogram's words on consecutive cycles, so every
+  // neighbour of a word sits at a fixed depth of the window. A word is judged
+  // at depth 5, once the bin after its match in the next row has arrived.
+  // Each pair of neighbours shares one comparator, taken at depth 0 and
+  // folded into the flags of the older word at its own depth.
   localparam int DEPTH = 6;
 
   // STREAM WINDOW

@@ -103,39 +103,41 @@ module pur_peaklist
   end
 
   // Entry i moves down by the number of candidates that pass it, and
-  // candidate j lands behind every entry that it does not pass.
-  always_comb begin
-    merged = '0;
-    for (int p = 0; p < NPEAK; p++) begin
-      for (int k = 0; k <= SLOTS; k++) begin
-        if (k <= p) begin
-          if (k == 0) begin
-            if (!passed[p][0]) begin
-              merged[p] = merged[p] | list[p];
-            end
-          end else if (k == SLOTS) begin
-            if (passed[p-k][SLOTS-1]) begin
-              merged[p] = merged[p] | list[p-k];
-            end
-          end else begin
-            if (passed[p-k][k-1] && !passed[p-k][k]) begin
-              merged[p] = merged[p] | list[p-k];
-            end
-          end
-        end
+  // candidate j lands behind every entry that it does not pass. Exactly one
+  // source lands on each position.
+  for (genvar p = 0; p < NPEAK; p++) begin : g_position
+    logic [SLOTS:0]   from_list;      // [k]: entry p-k lands here
+    logic [SLOTS-1:0] from_batch;     // [j]: candidate j lands here
+
+    for (genvar k = 0; k <= SLOTS; k++) begin : g_list
+      if (k > p) begin : g_none
+        assign from_list[k] = 1'b0;
+      end else if (k == 0) begin : g_stay
+        assign from_list[k] = !passed[p][0];
+      end else if (k == SLOTS) begin : g_all
+        assign from_list[k] = passed[p-k][SLOTS-1];
+      end else begin : g_some
+        assign from_list[k] = passed[p-k][k-1] && !passed[p-k][k];
       end
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j <= p) begin
-          if (p == j) begin
-            if (passed[0][j]) begin
-              merged[p] = merged[p] | batch[j];
-            end
-          end else begin
-            if (passed[p-j][j] && !passed[p-j-1][j]) begin
-              merged[p] = merged[p] | batch[j];
-            end
-          end
-        end
+    end
+
+    for (genvar j = 0; j < SLOTS; j++) begin : g_batch
+      if (j > p) begin : g_none
+        assign from_batch[j] = 1'b0;
+      end else if (j == p) begin : g_top
+        assign from_batch[j] = passed[0][j];
+      end else begin : g_behind
+        assign from_batch[j] = passed[p-j][j] && !passed[p-j-1][j];
+      end
+    end
+
+    always_comb begin
+      merged[p] = '0;
+      for (int k = 0; k <= SLOTS && k <= p; k++) begin
+        merged[p] = merged[p] | ({PEAK_W{from_list[k]}} & list[p-k]);
+      end
+      for (int j = 0; j < SLOTS && j <= p; j++) begin
+        merged[p] = merged[p] | ({PEAK_W{from_batch[j]}} & batch[j]);
       end
     end
   end
