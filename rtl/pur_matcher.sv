@@ -32,7 +32,6 @@ module pur_matcher
 
   localparam int LANES = 4;
   localparam int BEAT_W = 77;           // last, xid, lane, z, t
-  localparam int CHOICES = 2 + LANES;   // kept first and second, then the new lanes
 
   typedef enum logic [1:0] {
     IDLE,
@@ -298,71 +297,101 @@ module pur_matcher
   assign emitting = state == EMIT;
 
   for (genvar p = 0; p < NPEAK; p++) begin : g_kept
-    logic [CHOICES-1:0]           choice_valid;
-    logic [CHOICES-1:0][7:0]      choice_distance;
-    logic [CHOICES-1:0][5:0]      choice_vertex;
-    logic [CHOICES-1:0][CHOICES-1:0] ahead;   // [a][b]: choice a goes before choice b
-    logic [CHOICES-1:0]           pick_first;
-    logic [CHOICES-1:0]           pick_second;
-    logic                         new_first_valid;
-    logic [7:0]                   new_first_distance;
-    logic [5:0]                   new_first_vertex;
-    logic                         new_second_valid;
-    logic [7:0]                   new_second_distance;
-    logic [5:0]                   new_second_vertex;
-    logic                         first_hit;
-    logic                         second_hit;
+    logic [LANES-1:0][LANES-1:0] ahead;         // [a][b]: lane a goes before lane b
+    logic [LANES-1:0]            pick_best;
+    logic [LANES-1:0]            pick_next;
+    logic                        best_valid;
+    logic [7:0]                  best_distance;
+    logic [5:0]                  best_vertex;
+    logic                        next_valid;
+    logic [7:0]                  next_distance;
+    logic [5:0]                  next_vertex;
+    logic                        first_stays;
+    logic                        second_stays;
+    logic                        first_follows;
+    logic                        new_first_valid;
+    logic [7:0]                  new_first_distance;
+    logic [5:0]                  new_first_vertex;
+    logic                        new_second_valid;
+    logic [7:0]                  new_second_distance;
+    logic [5:0]                  new_second_vertex;
+    logic                        first_hit;
+    logic                        second_hit;
 
-    assign choice_valid = {distance_lane, second_valid[p], first_valid[p]};
-    assign choice_distance = {distance[p], second_distance[p], first_distance[p]};
-    assign choice_vertex[0] = first_vertex[p];
-    assign choice_vertex[1] = second_vertex[p];
-
-    for (genvar l = 0; l < LANES; l++) begin : g_new
-      assign choice_vertex[2+l] = {distance_beat, 2'(l)};
-    end
-
-    // Choices are in vertex order except the kept pair, which is sorted.
-    for (genvar a = 0; a < CHOICES; a++) begin : g_row
-      for (genvar b = 0; b < CHOICES; b++) begin : g_column
+    // Best two lanes of the beat, a tie to the lower lane
+    for (genvar a = 0; a < LANES; a++) begin : g_row
+      for (genvar b = 0; b < LANES; b++) begin : g_column
         if (a == b) begin : g_self
           assign ahead[a][b] = 1'b0;
-        end else if (a == 0 && b == 1) begin : g_kept_pair
-          assign ahead[a][b] = 1'b1;
-        end else if (a < b) begin : g_earlier
-          assign ahead[a][b] = choice_valid[a] ? !choice_valid[b] || choice_distance[a] <= choice_distance[b] : !choice_valid[b];
-        end else begin : g_later
+        end else if (a < b) begin : g_lower
+          assign ahead[a][b] = goes_before(distance_lane[a], distance[p][a], distance_lane[b], distance[p][b]);
+        end else begin : g_higher
           assign ahead[a][b] = !ahead[b][a];
         end
       end
     end
 
     always_comb begin
-      for (int b = 0; b < CHOICES; b++) begin
-        logic [2:0] count;
+      for (int b = 0; b < LANES; b++) begin
+        logic [1:0] count;
         count = '0;
-        for (int a = 0; a < CHOICES; a++) begin
-          count = count + 3'(ahead[a][b]);
+        for (int a = 0; a < LANES; a++) begin
+          count = count + 2'(ahead[a][b]);
         end
-        pick_first[b] = count == 3'd0;
-        pick_second[b] = count == 3'd1;
+        pick_best[b] = count == 2'd0;
+        pick_next[b] = count == 2'd1;
       end
     end
 
     always_comb begin
-      new_first_valid = 1'b0;
-      new_first_distance = '0;
-      new_first_vertex = '0;
-      new_second_valid = 1'b0;
-      new_second_distance = '0;
-      new_second_vertex = '0;
-      for (int c = 0; c < CHOICES; c++) begin
-        new_first_valid = new_first_valid | (pick_first[c] & choice_valid[c]);
-        new_first_distance = new_first_distance | ({8{pick_first[c]}} & choice_distance[c]);
-        new_first_vertex = new_first_vertex | ({6{pick_first[c]}} & choice_vertex[c]);
-        new_second_valid = new_second_valid | (pick_second[c] & choice_valid[c]);
-        new_second_distance = new_second_distance | ({8{pick_second[c]}} & choice_distance[c]);
-        new_second_vertex = new_second_vertex | ({6{pick_second[c]}} & choice_vertex[c]);
+      best_valid = 1'b0;
+      best_distance = '0;
+      best_vertex = '0;
+      next_valid = 1'b0;
+      next_distance = '0;
+      next_vertex = '0;
+      for (int l = 0; l < LANES; l++) begin
+        best_valid = best_valid | (pick_best[l] & distance_lane[l]);
+        best_distance = best_distance | ({8{pick_best[l]}} & distance[p][l]);
+        best_vertex = best_vertex | ({6{pick_best[l]}} & {distance_beat, 2'(l)});
+        next_valid = next_valid | (pick_next[l] & distance_lane[l]);
+        next_distance = next_distance | ({8{pick_next[l]}} & distance[p][l]);
+        next_vertex = next_vertex | ({6{pick_next[l]}} & {distance_beat, 2'(l)});
+      end
+    end
+
+    // Merge with the kept pair, whose vertices are earlier
+    assign first_stays = goes_before(first_valid[p], first_distance[p], best_valid, best_distance);
+    assign second_stays = goes_before(second_valid[p], second_distance[p], best_valid, best_distance);
+    assign first_follows = goes_before(first_valid[p], first_distance[p], next_valid, next_distance);
+
+    always_comb begin
+      if (first_stays) begin
+        new_first_valid = first_valid[p];
+        new_first_distance = first_distance[p];
+        new_first_vertex = first_vertex[p];
+        if (second_stays) begin
+          new_second_valid = second_valid[p];
+          new_second_distance = second_distance[p];
+          new_second_vertex = second_vertex[p];
+        end else begin
+          new_second_valid = best_valid;
+          new_second_distance = best_distance;
+          new_second_vertex = best_vertex;
+        end
+      end else begin
+        new_first_valid = best_valid;
+        new_first_distance = best_distance;
+        new_first_vertex = best_vertex;
+        if (first_follows) begin
+          new_second_valid = first_valid[p];
+          new_second_distance = first_distance[p];
+          new_second_vertex = first_vertex[p];
+        end else begin
+          new_second_valid = next_valid;
+          new_second_distance = next_distance;
+          new_second_vertex = next_vertex;
+        end
       end
     end
 
@@ -491,6 +520,11 @@ module pur_matcher
       rec_valid <= emitting;
     end
   end
+
+  // An empty candidate goes last, and a tie goes to the earlier vertex (a).
+  function automatic logic goes_before(input logic a_valid, input logic [7:0] a_distance, input logic b_valid, input logic [7:0] b_distance);
+    goes_before = a_valid ? !b_valid || a_distance <= b_distance : !b_valid;
+  endfunction
 
   function automatic logic [NPEAK-1:0] list_peak_valid(input logic [NPEAK*PEAK_W-1:0] entries);
     for (int p = 0; p < NPEAK; p++) begin
