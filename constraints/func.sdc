@@ -49,10 +49,10 @@ set_output_delay {*}$reg_edge -max 12.5 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_edge -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # SCAN PORTS
-# The chains shift only in shift mode, so here the scan ports keep a clock but no budget.
-set_input_delay {*}$core_edge -max 0.0 [get_ports scan_in*]
+# The chains shift only in shift mode; here the scan ports keep the result port's budget.
+set_input_delay {*}$core_edge -max 2.9 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 2.9 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
 # CLOCK DOMAIN CROSSINGS
