@@ -89,3 +89,21 @@ $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 $(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/place.tcl
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
+
+# CHECKS AND VIEWS
+# CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
+CHECK_DEF ?= $(RESULTS)/7_place.def
+check-floorplan: $(CHECK_DEF)
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" $(DRAW) scripts/check_floorplan.tcl
+
+early: $(RESULTS)/7_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
+
+$(STAMPS)/eqcheck.sum: $(RESULTS)/7_place.def $(RTL_FILES) tools/eqcheck.py
+$(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sum
+	$(EQUIVALENCE) --top $(TOP) --netlist $(RESULTS)/7_place.v --stages $(RESULTS)/synth/stages \
+	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/eqcheck $(RTL_FILES)
+eqcheck: $(BUILD)/eqcheck/report.json
+
+$(BUILD)/layout.png: $(RESULTS)/7_place.def flow/image.tcl
+	IN_DEF=$< IMAGE=$@ LEFS="$(LEFS)" $(DRAW) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }

@@ -74,10 +74,12 @@ foreach bank {0 1 2 3} {
 
 # SPINES
 # The spines are what is left of the core after the stacks and their halos.
+lassign [dict get $channels 0] - north_channel_y0
+lassign [dict get $channels 1] east_x0
 set spine_x0 [expr {$core_x0 + $stack_width + $halo}]
-set spine_x1 [expr {$core_x1 - $stack_width - $halo}]
+set spine_x1 [expr {$east_x0 - $halo}]
 set spine_y0 [expr {$core_y0 + $stack_height + $halo}]
-set spine_y1 [expr {$core_y1 - $stack_height - $halo}]
+set spine_y1 [expr {$north_channel_y0 - $macro_height - $halo}]
 
 # HALOS
 # A hard blockage on every side of a stack that faces a spine, but for the mouth of its channel, which is

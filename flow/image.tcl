@@ -4,4 +4,5 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(IN_DEF)
 
-save_image -width 900 $::env(IMAGE)
+# Cells and macros only: the supply grid would hide the placement.
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
