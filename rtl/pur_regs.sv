@@ -172,7 +172,7 @@ module pur_regs
         PORT_WAKE: begin
           port_state <= PORT_SETTLE;
         end
-        default: begin
+        default: begin                   // PORT_SETTLE and unused codes
           port_state <= PORT_RELEASE;
         end
       endcase
