@@ -245,6 +245,8 @@ modulo 256: equal when ``d`` is 0, newer when ``d`` is 1 to 127, older when ``d`
      - Outcome
    * - Equal
      - Taken into the frame
+   * - Equal, after the frame's last beat or its sixteenth beat
+     - Taken and discarded, counted in ``VTX_BEATS_DISCARDED``
    * - Older
      - Taken and discarded, counted in ``VTX_BEATS_DISCARDED``
    * - Newer, after the frame's last beat
@@ -255,8 +257,13 @@ modulo 256: equal when ``d`` is 0, newer when ``d`` is 1 to 127, older when ``d`
    * - Next list arrives before the frame's last beat
      - The crossing closes as in the row above
 
-A held beat is judged again against the next list when it is loaded. Because ``vtx_ready`` is
-registered, a beat after ``vtx_last`` can be taken in the next cycle; it is held as above.
+Up to two beats are held, because ``vtx_ready`` is registered and the beat behind the one that closes a
+frame is already taken. Held beats are judged again against the next list when it is loaded, oldest
+first, one a cycle, and ``vtx_ready`` stays low until they are judged. A beat taken in the cycle in which
+the next list arrives is judged against the current list first, so a ``vtx_last`` or sixteenth beat in
+that cycle still ends the frame normally. A frame of 16 beats without ``vtx_last`` ends normally.
+
+A crossing with no peak still takes its vertex frame by these rules before it sends its empty record.
 
 Matching
 --------
@@ -318,7 +325,8 @@ crossing with no peak emits one record with ``empty`` set.
      - ``arm_missing``
      - An arm had no accepted, well-formed frame for the crossing
 
-Records of successive crossings leave in crossing order. Without bank contention the last record of a
+Records of successive crossings leave in crossing order. ``res_data`` keeps the last record while
+``res_valid`` is low, and ``RECORDS`` counts the cycles with ``res_valid`` high. Without bank contention the last record of a
 crossing leaves at most 640 cycles after its first hit, and one crossing can enter every 256 cycles.
 
 Register port
@@ -326,8 +334,9 @@ Register port
 
 The register port is a four-phase request and acknowledge on ``clk_reg``. The master sets
 ``reg_addr``, ``reg_wr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack``
-rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops ``reg_req`` and
-``reg_ack`` falls. A new request may start once ``reg_ack`` is low. An access takes about 10
+rises. ``reg_rdata`` is valid while ``reg_ack`` is high, and on a write it holds the register's value
+before the write. The master then drops ``reg_req``, and ``reg_ack`` falls at the first edge that sees
+``reg_req`` low. A new request may start once ``reg_ack`` is low. An access takes about 10
 ``clk_reg`` cycles. Reads of unused addresses return 0, and writes to them or to read-only registers
 are ignored.
 
@@ -443,7 +452,10 @@ Registers
 The settings registers (0x08 to 0x14) are a shadow set. A write changes the shadow value and a read
 returns it. The crossings use an active set, which takes the whole shadow set at the start of the first
 slot whose ``xid`` is ``N`` or newer (``(xid - N)`` modulo 256 below 128) after ``COMMIT`` is written,
-and keeps it until the next commit. The tracker converts its vertices with the same settings from the
+and keeps it until the next commit. A commit is judged at a slot start by the ``COMMIT`` value and
+pending state from before that cycle, so a ``COMMIT`` write in the same cycle waits for the next slot,
+while a shadow write in that cycle is part of the applied set. Offset registers read back bits [11:0]
+with the upper bits 0. The tracker converts its vertices with the same settings from the
 same crossing. Software writes the shadow registers, then ``COMMIT`` with a crossing number far enough
 ahead to reach the core before that crossing starts. A shadow write that reaches the core while a commit
 is pending is part of the set that the commit applies. A second ``COMMIT`` replaces a pending one.
@@ -469,7 +481,8 @@ A reset of one domain alone:
   low. No hit, vertex or register access is taken while the core is in reset. A register access that
   the port has already acknowledged completes with the value read before the reset. Any other access
   waits and is performed once the core is out of reset.
-* ``rst_reg_n`` returns the register port to idle with ``reg_ack`` low. An access that the core has
+* ``rst_reg_n`` returns the register port to idle with ``reg_ack`` low. For two cycles after its release
+  the port waits for its acknowledge synchronizer to settle. An access that the core has
   already taken completes in the core with its own address and data. The port takes no new request
   until the core's acknowledge of that access has fallen.
 

@@ -140,7 +140,8 @@ Matcher
 ~~~~~~~
 
 ``vtx_*`` are registered at the north edge with no logic in front of the first flip-flop, and
-``vtx_ready`` comes from a flip-flop. A hold register keeps one beat that belongs to a newer crossing.
+``vtx_ready`` comes from a flip-flop. A hold register keeps up to two beats that belong to a newer crossing, since the beat behind the one that
+ends a frame early is already taken when ``vtx_ready`` falls.
 Each taken beat gives 4 x ``NPEAK`` distances in one stage, and each peak merges its four new distances
 into its two kept candidates in the next.
 
