@@ -1,6 +1,7 @@
 TOP := dundee_pur
 BUILD := build/$(TOP)
-RESULTS := $(BUILD)/results
+SYNTH := $(BUILD)/synth
+RESULTS := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -35,7 +36,7 @@ export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_L
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place early eqcheck check-floorplan image FORCE
 
-synth: $(RESULTS)/synth.v
+synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
 place: $(RESULTS)/7_place.def
 image: $(BUILD)/layout.png
@@ -54,16 +55,15 @@ run_layout = @mkdir -p $(RESULTS) $(REPORTS) $(LOGS); \
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC)
-$(RESULTS)/synth.v: $(STAMPS)/synth.sum
-	@mkdir -p $(RESULTS) $(LOGS)
-	SYNTH_DIR=$(RESULTS)/synth TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	SYNTH_DIR=$(SYNTH) TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
 	    SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
-	cp $(RESULTS)/synth/synth.v $@
 
 # FLOORPLAN
-$(STAMPS)/floorplan.sum: $(RESULTS)/synth.v flow/load.tcl flow/floorplan.tcl $(SDC)
+$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC)
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call run_layout,floorplan,NETLIST=$(RESULTS)/synth.v WRITE_DEF=1)
+	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1)
 
 $(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl
 $(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.sum
@@ -82,7 +82,7 @@ $(STAMPS)/global_place.sum: $(RESULTS)/4_grid.odb flow/load.tcl flow/global_plac
 $(RESULTS)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,global_place,IN_DB=$(RESULTS)/4_grid.odb)
 
-$(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb $(RESULTS)/synth.v flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl
+$(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl
 $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
 
@@ -101,7 +101,7 @@ early: $(RESULTS)/7_place.def
 
 $(STAMPS)/eqcheck.sum: $(RESULTS)/7_place.def $(RTL_FILES) tools/eqcheck.py
 $(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sum
-	$(EQUIVALENCE) --top $(TOP) --netlist $(RESULTS)/7_place.v --stages $(RESULTS)/synth/stages \
+	$(EQUIVALENCE) --top $(TOP) --netlist $(RESULTS)/7_place.v --stages $(SYNTH)/stages \
 	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/eqcheck $(RTL_FILES)
 eqcheck: $(BUILD)/eqcheck/report.json
 

@@ -105,11 +105,20 @@ foreach bank {0 1 2 3} {
 
 # UNIT AREAS
 # Each unit's cells carry its instance name as a prefix; cells outside the units are the test and reset
-# logic of the top.
+# logic of the top. A flip-flop counts at the area of its scan twin, which the next step swaps in.
+set db [ord::get_db]
+proc master_area {master} {
+    expr {[$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}
+}
+foreach {plain scan} {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2} {
+    dict set scan_area $plain [master_area [$db findMaster $scan]]
+}
 set units {u_ingress_a u_ingress_b u_pairgen u_binner u_router u_bank0 u_bank1 u_bank2 u_bank3 u_peakfind
     u_peaklist u_matcher u_resout u_regs}
 foreach unit [concat $units top] {
     dict set unit_area $unit 0.0
+    dict set unit_flops $unit 0
     dict set unit_cells $unit {}
 }
 foreach inst [$block getInsts] {
@@ -120,7 +129,11 @@ foreach inst [$block getInsts] {
     if {![dict exists $unit_area $unit]} {
         set unit top
     }
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set area [master_area $master]
+    if {[dict exists $scan_area [$master getName]]} {
+        set area [dict get $scan_area [$master getName]]
+        dict incr unit_flops $unit
+    }
     dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
     dict lappend unit_cells $unit $inst
 }
@@ -132,13 +145,27 @@ proc area_of {names} {
     return $sum
 }
 
+set unit_report [open $::env(REPORTS)/units.rpt w]
+puts $unit_report [format "%-12s %7s %6s %10s" unit cells flops area_um2]
+foreach unit [concat $units top] {
+    puts $unit_report [format "%-12s %7d %6d %10.0f" $unit [llength [dict get $unit_cells $unit]] \
+        [dict get $unit_flops $unit] [dict get $unit_area $unit]]
+}
+close $unit_report
+
 # REGIONS
-# The west arm is shared by its units in proportion to their areas, the router at the inner end. The
-# matcher fills the north arm and the inner end of the east arm, and ingress B the outer end, so that
-# both fill alike.
+# No region may hold more than 60% cells before the clock tree, and placement repair adds some 5%, so
+# regions are sized for 55% at most where the floorplan leaves a choice. The centre holds the peak finder
+# and peak list, and reaches into the inner end of the west arm, next to the mouths of the west banks'
+# channels, when they need more room. The rest of the west arm is shared by its units in proportion to
+# their areas, the router at the inner end. The matcher fills the north arm and the inner end of the east
+# arm, and ingress B the outer end, so that both fill alike.
+set region_fill 0.55
 set spine_height [expr {$spine_y1 - $spine_y0}]
-set west_width [expr {$spine_x0 - $core_x0}]
-set west_split [expr {$spine_x0 - $west_width * [area_of u_router] / [area_of {u_ingress_a u_pairgen u_binner u_router}]}]
+set centre_width [expr {[area_of {u_peakfind u_peaklist}] / $region_fill / $spine_height}]
+set centre_x0 [expr {min($spine_x0, $spine_x1 - $centre_width)}]
+set west_width [expr {$centre_x0 - $core_x0}]
+set west_split [expr {$centre_x0 - $west_width * [area_of u_router] / [area_of {u_ingress_a u_pairgen u_binner u_router}]}]
 
 set north_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $spine_y1)}]
 set east_area [expr {($core_x1 - $spine_x1) * $spine_height}]
@@ -147,8 +174,8 @@ set east_split [expr {$core_x1 - [area_of u_ingress_b] / $east_fill / $spine_hei
 
 set regions [dict create \
     west [list [list $core_x0 $spine_y0 $west_split $spine_y1]] \
-    router [list [list $west_split $spine_y0 $spine_x0 $spine_y1]] \
-    centre [list [list $spine_x0 $spine_y0 $spine_x1 $spine_y1]] \
+    router [list [list $west_split $spine_y0 $centre_x0 $spine_y1]] \
+    centre [list [list $centre_x0 $spine_y0 $spine_x1 $spine_y1]] \
     matcher [list [list $spine_x0 $spine_y1 $spine_x1 $core_y1] [list $spine_x1 $spine_y0 $east_split $spine_y1]] \
     east [list [list $east_split $spine_y0 $core_x1 $spine_y1]] \
     south [list [list $spine_x0 $core_y0 $spine_x1 $spine_y0]]]

@@ -271,16 +271,27 @@ foreach net [$block getNets] {
 # SCAN CHAINS
 # Each chain is followed from its scan input through buffers, scan data pins and the lockup latch to its
 # scan output.
+# Buffers and inverters that repair puts on a net are looked through; inversions are counted.
 proc is_buffer {inst} {
     string match {sg13g2_buf_*} [[$inst getMaster] getName]
+}
+proc is_inverter {inst} {
+    string match {sg13g2_inv_*} [[$inst getMaster] getName]
+}
+proc through_output {inst} {
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm Y]
+    }
+    $pin getNet
 }
 proc loads_through_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            set out [[$inst findITerm X] getNet]
+        if {[is_buffer $inst] || [is_inverter $inst]} {
+            set out [through_output $inst]
             if {$out ne "NULL"} {
                 lappend found {*}[loads_through_buffers $out]
             }
@@ -293,8 +304,9 @@ proc loads_through_buffers {net} {
 proc ports_through_buffers {net} {
     set found [lmap bterm [$net getBTerms] {$bterm getName}]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-            set out [[[$iterm getInst] findITerm X] getNet]
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
+            set out [through_output $inst]
             if {$out ne "NULL"} {
                 lappend found {*}[ports_through_buffers $out]
             }
@@ -302,11 +314,13 @@ proc ports_through_buffers {net} {
     }
     return $found
 }
+# Returns {port NAME inversions}, {inst INSTANCE inversions} or {none {} inversions}.
 proc driver_through_buffers {net} {
+    set inversions 0
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
+                return [list port [$bterm getName] $inversions]
             }
         }
         set driver ""
@@ -316,14 +330,16 @@ proc driver_through_buffers {net} {
             }
         }
         if {$driver eq ""} {
-            return [list none ""]
+            return [list none "" $inversions]
         }
-        if {![is_buffer $driver]} {
-            return [list inst $driver]
+        if {[is_inverter $driver]} {
+            incr inversions
+        } elseif {![is_buffer $driver]} {
+            return [list inst $driver $inversions]
         }
         set net [[$driver findITerm A] getNet]
     }
-    return [list none ""]
+    return [list none "" $inversions]
 }
 proc clock_of {inst} {
     set pin [$inst findITerm CLK]
@@ -446,9 +462,10 @@ if {[llength $lengths] == $chain_count} {
 # The scan enable reaches every scan flip-flop through buffers whose nets stay within the fanout limit.
 set heavy 0
 foreach inst [dict keys $scan_flops] {
-    lassign [driver_through_buffers [[$inst findITerm SCE] getNet]] kind source
-    if {$kind ne "port" || $source ne "scan_en"} {
-        fail "[$inst getName] takes its scan enable from {$source}"
+    lassign [driver_through_buffers [[$inst findITerm SCE] getNet]] kind source inversions
+    if {$kind ne "port" || $source ne "scan_en" || $inversions % 2} {
+        set source [expr {$kind eq "inst" ? [$source getName] : $source}]
+        fail "[$inst getName] takes its scan enable from $source through $inversions inverters"
         break
     }
 }
