@@ -38,4 +38,4 @@ synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cells.rpt
-write_netlist -flat -paths $out/synth.v
+write_netlist -flat -paths $out/$::env(TOP).v
