@@ -35,6 +35,18 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
     > $reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
+# Paths that the timing plan names: macro reads and writes, ports, and every end within the 5% margin
+# that the kit update needs
+set macros [get_cells -filter "ref_name == $::env(SRAM)"]
+set named $reports/place_named_paths.rpt
+report_checks -path_delay max -through [get_pins -of_objects $macros -filter "direction == output"] \
+    -format end -group_path_count 5 > $named
+report_checks -path_delay max -to [get_pins -of_objects $macros -filter "direction == input"] \
+    -format end -group_path_count 5 >> $named
+report_checks -path_delay max -from [all_inputs] -format end -group_path_count 5 >> $named
+report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 >> $named
+report_checks -path_delay max -slack_max 0.36 -group_path_count 1000 -format end > $reports/place_margin.rpt
+
 # Utilization of each region by the cells that it holds
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
