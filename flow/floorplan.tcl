@@ -155,28 +155,36 @@ close $unit_report
 
 # REGIONS
 # No region may hold more than 60% cells before the clock tree, and placement repair adds some 5%, so
-# regions are sized for 55% at most where the floorplan leaves a choice. The centre holds the peak finder
-# and peak list, and reaches into the inner end of the west arm, next to the mouths of the west banks'
-# channels, when they need more room. The rest of the west arm is shared by its units in proportion to
-# their areas, the router at the inner end. The matcher fills the north arm and the inner end of the east
-# arm, and ingress B the outer end, so that both fill alike.
+# regions are sized for 55% where the floorplan leaves a choice.
+# The matcher fills the north arm, the inner end of the east arm and the north-east corner of the
+# centre, which joins the two arms and puts the greedy step next to the peak list. Ingress B takes the
+# outer end of the east arm, sized so that both units fill alike.
+# The centre holds the peak finder and peak list, and reaches into the inner end of the west arm, next to
+# the mouths of the west banks' channels, when they need more room. The rest of the west arm is shared by
+# its units in proportion to their areas, the router at the inner end.
 set region_fill 0.55
 set spine_height [expr {$spine_y1 - $spine_y0}]
-set centre_width [expr {[area_of {u_peakfind u_peaklist}] / $region_fill / $spine_height}]
-set centre_x0 [expr {min($spine_x0, $spine_x1 - $centre_width)}]
-set west_width [expr {$centre_x0 - $core_x0}]
-set west_split [expr {$centre_x0 - $west_width * [area_of u_router] / [area_of {u_ingress_a u_pairgen u_binner u_router}]}]
+set corner_x0 [expr {$spine_x1 - ($spine_x1 - $spine_x0) / 3.0}]
+set corner_y0 [expr {$spine_y1 - $spine_height / 2.0}]
+set corner_area [expr {($spine_x1 - $corner_x0) * ($spine_y1 - $corner_y0)}]
 
 set north_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $spine_y1)}]
 set east_area [expr {($core_x1 - $spine_x1) * $spine_height}]
-set east_fill [expr {[area_of {u_matcher u_ingress_b}] / ($north_area + $east_area)}]
+set east_fill [expr {[area_of {u_matcher u_ingress_b}] / ($north_area + $corner_area + $east_area)}]
 set east_split [expr {$core_x1 - [area_of u_ingress_b] / $east_fill / $spine_height}]
+
+set centre_area [expr {($spine_x1 - $spine_x0) * $spine_height - $corner_area}]
+set centre_extra [expr {max(0.0, [area_of {u_peakfind u_peaklist}] / $region_fill - $centre_area)}]
+set centre_x0 [expr {$spine_x0 - $centre_extra / $spine_height}]
+set west_width [expr {$centre_x0 - $core_x0}]
+set west_split [expr {$centre_x0 - $west_width * [area_of u_router] / [area_of {u_ingress_a u_pairgen u_binner u_router}]}]
 
 set regions [dict create \
     west [list [list $core_x0 $spine_y0 $west_split $spine_y1]] \
     router [list [list $west_split $spine_y0 $centre_x0 $spine_y1]] \
-    centre [list [list $centre_x0 $spine_y0 $spine_x1 $spine_y1]] \
-    matcher [list [list $spine_x0 $spine_y1 $spine_x1 $core_y1] [list $spine_x1 $spine_y0 $east_split $spine_y1]] \
+    centre [list [list $centre_x0 $spine_y0 $corner_x0 $spine_y1] [list $corner_x0 $spine_y0 $spine_x1 $corner_y0]] \
+    matcher [list [list $spine_x0 $spine_y1 $spine_x1 $core_y1] [list $corner_x0 $corner_y0 $spine_x1 $spine_y1] \
+        [list $spine_x1 $spine_y0 $east_split $spine_y1]] \
     east [list [list $east_split $spine_y0 $core_x1 $spine_y1]] \
     south [list [list $spine_x0 $core_y0 $spine_x1 $spine_y0]]]
 set members [dict create west {u_ingress_a u_pairgen u_binner} router u_router centre {u_peakfind u_peaklist} \

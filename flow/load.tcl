@@ -19,9 +19,9 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The layout keeps the scan and clock-gate cells for the steps that place them, and the
-# drive-2 reset flip-flop out as the platform does.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp
+# Clock gates come only from the RTL, and the set-and-reset scan flip-flop only from nowhere; the
+# drive-2 reset flip-flop stays out as the platform has it.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
     sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
 proc save_stage {name} {

@@ -14,7 +14,7 @@ join_regions
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 0.36
 join_regions
 detailed_placement
 check_placement -verbose
