@@ -86,9 +86,11 @@ $(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb flow/load.tcl flow/regi
 $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
 
-$(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/place.tcl
+$(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/place.tcl flow/shift_report.tcl \
+    constraints/shift.sdc
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
+	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)
 
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.

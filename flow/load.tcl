@@ -15,7 +15,6 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # CONSTRAINTS AND WIRES
-set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

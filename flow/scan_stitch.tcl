@@ -159,7 +159,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last [lindex $register_flops end]
         set lockup [new_cell sg13g2_dllrq_1 scan_lockup $last]
         set tie [new_cell sg13g2_tiehi scan_lockup_tie $last]
-        set tie_net [odb::dbNet_create $block scan_lockup_tie]
+        set tie_net [odb::dbNet_create $block scan_lockup_high]
         [$tie findITerm L_HI] connect $tie_net
         [$lockup findITerm RESET_B] connect $tie_net
         [$lockup findITerm GATE_N] connect [[$last findITerm CLK] getNet]
