@@ -54,11 +54,12 @@ run_layout = @mkdir -p $(RESULTS) $(REPORTS) $(LOGS); \
 	$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
 
 # SYNTHESIS
-$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC)
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/check_log.sh $(SDC)
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	SYNTH_DIR=$(SYNTH) TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
 	    SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	$(CHECK_LOG) $(LOGS)/synth.log
 
 # FLOORPLAN
 $(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC)
@@ -91,6 +92,7 @@ $(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
 	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)
+	$(CHECK_LOG) $(LOGS)/place.log $(LOGS)/shift_report.log
 
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.

@@ -23,7 +23,6 @@ set track_y0 [expr {fmod($core_y0, 0.42)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset $track_x0 -x_pitch 0.48 -y_offset $track_y0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # MACRO STACKS
@@ -104,7 +103,7 @@ foreach bank {0 1 2 3} {
 }
 
 # UNIT AREAS
-# Each unit's cells carry its instance name as a prefix; cells outside the units are the test and reset
+# Each unit's cells carry its instance name as a prefix, and the cells of no unit are the test and reset
 # logic of the top. A flip-flop counts at the area of its scan twin, which the next step swaps in.
 set db [ord::get_db]
 proc master_area {master} {
@@ -157,10 +156,10 @@ close $unit_report
 # No region may hold more than 60% cells before the clock tree, and placement repair adds some 5%, so
 # regions are sized for 55% where the floorplan leaves a choice.
 # The matcher fills the north arm, the inner end of the east arm and the north-east corner of the
-# centre, which joins the two arms and puts the greedy step next to the peak list. Ingress B takes the
-# outer end of the east arm, sized so that both units fill alike.
-# The centre holds the peak finder and peak list, and reaches into the inner end of the west arm, next to
-# the mouths of the west banks' channels, when they need more room. The rest of the west arm is shared by
+# centre. The corner joins the two arms, so the matcher is one piece and its greedy step can sit next to
+# the peak list. Ingress B takes the outer end of the east arm, sized so that both units fill alike.
+# The centre holds the peak finder and peak list. When they need more room it reaches into the inner end
+# of the west arm, next to the mouths of the west banks' channels. The rest of the west arm is shared by
 # its units in proportion to their areas, the router at the inner end.
 set region_fill 0.55
 set spine_height [expr {$spine_y1 - $spine_y0}]

@@ -18,8 +18,8 @@ if {[info exists ::env(IN_DB)]} {
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock gates come only from the RTL, and the set-and-reset scan flip-flop only from nowhere; the
-# drive-2 reset flip-flop stays out as the platform has it.
+# CELLS THAT NO STEP MAY ADD
+# The clock gates are the RTL's own, and the drive-2 reset flip-flop stays out as the platform has it.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
     sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 

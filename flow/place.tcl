@@ -18,6 +18,7 @@ repair_timing -setup -setup_margin 0.36
 join_regions
 detailed_placement
 check_placement -verbose
+global_connect
 
 save_stage 7_place
 write_verilog $::env(RESULTS)/7_place.v
@@ -65,3 +66,43 @@ foreach region [$block getRegions] {
     puts $report [format "%-8s %12.0f %12.0f %5.1f%%" [$region getName] $area $room [expr {100 * $area / $room}]]
 }
 close $report
+
+# FLOW CHECKS
+# The placed design fails here on an unconstrained endpoint, an open supply pin or a misplaced macro.
+check_setup -unconstrained_endpoints > $reports/place_unconstrained.rpt
+set file [open $reports/place_unconstrained.rpt]
+set unconstrained [string trim [read $file]]
+close $file
+if {$unconstrained ne ""} {
+    error "unconstrained endpoints, see $reports/place_unconstrained.rpt"
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are open"
+}
+
+set core [$block getCoreArea]
+set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] is not fixed inside the core"
+    }
+    foreach other $macros {
+        set next [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+                && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}

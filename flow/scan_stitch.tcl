@@ -197,5 +197,6 @@ close $list
 
 source [file dirname [info script]]/regions.tcl
 join_regions
+global_connect
 
 save_stage 6_scan_stitch
