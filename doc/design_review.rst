@@ -1,0 +1,119 @@
+Dundee-PUR design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Every finding below was shown with a failing case and is fixed in the plan and the specification.
+Findings R1 to R12 come from the first review of the plan and S1 to S4 from a second one. Each is
+covered by the bench run or layout run named in the last column. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Crossings back to back: the readout reads word 255 at slot cycle 255 and clears it at 256, the
+       cycle of the swap. Steered by the copies' new roles, the clear is lost or zeroes the copy just
+       handed to readout.
+     - high
+     - Every bank access carries its copy tag from issue. The readout starts at the swap. The fill's
+       first access comes 20 cycles after the swap.
+     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)
+   * - R2
+     - All 256 pairs to one bank at different words. Only the router queue was dropped and counted, and
+       the stalled pair generator ran on into the next crossing's hits.
+     - high
+     - At slot cycle 248 the pair sequencer, binner and router stop together and the hit buffers are
+       released. The dropped-pair count covers every pair not written.
+     - ``test=contention`` (every pair in bank 0, 28 dropped, then an ordinary crossing)
+   * - R3
+     - The vertex frame of crossing K-1 is missing with crossings back to back. The matcher still holds
+       K-1 when K's list is finished, and one list is lost.
+     - high
+     - One hand-over register. A list that arrives while the matcher waits closes the waiting crossing
+       with its peaks unmatched.
+     - ``test=vertex`` (missing frame, late frame closed by the next list), ``test=random1``
+   * - R4
+     - Core reset while a read's acknowledge is in the synchronizer: ``reg_ack`` rises with wrong data.
+       Register-clock reset during a write: the core samples a cleared address.
+     - high
+     - The crossing's holding registers have no reset. The front end drops its request level as soon
+       as it sees the acknowledge. The interface note states each reset's outcome.
+     - ``test=resets`` (core reset at 9 offsets of a read, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset)
+   * - R5
+     - The greedy step as a tree over 2 x 16 distances takes about 8.5 ns at the slow corner.
+     - high
+     - Minimum over the ``NPEAK`` heads, compared all against all with a one-hot winner.
+     - Placed timing at the slow corner, ``test=ties`` (distance and greedy ties)
+   * - R6
+     - The centre and the north arm held 75% and 91% of their placeable area before the tree.
+     - high
+     - Units assigned to regions at no more than 60% cell area, from the first synthesis.
+     - Floorplan check, per-region utilization
+   * - R7
+     - A setting written in mid-crossing bins one crossing with two settings, and the tracker can't
+       know from which crossing the new window holds.
+     - medium
+     - Settings copied at each slot start and carried with the crossing. See also S3.
+     - ``test=registers`` (all 13 settings written in mid-traffic)
+   * - R8
+     - The matcher and total cell estimates were low by about 25%.
+     - medium
+     - Estimates corrected. The first synthesis sets ``NPEAK`` within 12 to 16.
+     - First synthesis, cell count per unit
+   * - R9
+     - The ECO reserve sat on the vertex port, while the loops and the macro read path had none.
+     - medium
+     - The baseline is closed with 0.36 ns of setup margin on every ``clk_core`` path group.
+     - Baseline and ECO slack records
+   * - R10
+     - Vertices offered promptly wait about 500 cycles, and nobody stated that the source must hold
+       them.
+     - medium
+     - The intake window and the source's obligation of 40 beats are stated. The bench's vertex source
+       is a FIFO of that depth.
+     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)0
+   * - R11
+     - A registered ``vtx_ready`` admits one beat after ``vtx_last``, and the newer-xid rule closed every
+       crossing of a steady stream unmatched.
+     - medium
+     - A newer beat after the frame's last beat is held without error.
+     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)1
+   * - R12
+     - Row 63 can only be judged when row 0 of the next histogram arrives, so after a gap the last
+       record came about 700 cycles after the first hit.
+     - medium
+     - End-of-histogram marker with the last word. Row 63 is judged against zeros.
+     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)2
+   * - S1
+     - Arm B runs 5 cycles behind arm A and one arm A frame is lost. B's ``sof`` opens every later slot
+       and A's ``sof`` always falls inside it, so every later crossing loses arm A.
+     - high
+     - A ``sof`` in the last 7 cycles of a slot or of the reset sweep is held and opens the next slot
+       at the boundary. The other arm's window counts from the held ``sof``.
+     - ``test=framing`` (skew of 5 cycles back to back with one lost frame)
+   * - S2
+     - A vertex frame loses its ``vtx_last``. The next beat, of a newer crossing, is held until the
+       current records are out, which wait for the end of the frame, so the matcher hangs.
+     - high
+     - A newer beat, or the next list, also ends a started frame. The crossing is matched with the
+       vertices taken so far and flagged.
+     - ``test=vertex`` (a frame that loses its ``vtx_last``)
+   * - S3
+     - A change of window and shift takes two writes, which can fall on two crossings. The tracker learns
+       of the change only after the crossing has started.
+     - medium
+     - Settings are written to a shadow set and applied as a whole from a crossing number given in the
+       ``COMMIT`` register.
+     - ``test=registers`` and ``test=random1`` (``COMMIT`` pending, replaced, past and far ``N``)
+   * - S4
+     - The dropped-pair counter also counted pairs outside the window, so it reported contention where
+       there was none.
+     - medium
+     - The crossing's out-of-window pairs are subtracted as well.
+     - ``test=contention`` and the random runs, which check ``PAIRS_DROPPED`` against ``PAIRS_OUT_OF_WINDOW``
