@@ -3,7 +3,8 @@ Dundee-PUR design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Every finding below was shown with a failing case and is fixed in the plan and the specification.
-Findings R1 to R12 come from the first review of the plan and S1 to S4 from a second one. Each is
+Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, and P1 from
+the project's own bench runs. Each is
 covered by the bench run or layout run named in the last column. Bench runs are named by their
 plusargs.
 
@@ -117,3 +118,10 @@ plusargs.
      - medium
      - The crossing's out-of-window pairs are subtracted as well.
      - ``test=contention`` and the random runs, which check ``PAIRS_DROPPED`` against ``PAIRS_OUT_OF_WINDOW``
+   * - P1
+     - The plan's figure of 40 beats waiting upstream assumed that frames trickle in. A source that
+       offers each frame in full when its crossing starts has three frames (48 beats) waiting when the
+       list is loaded, about 525 cycles in, and a 40-beat buffer would stall the link.
+     - medium
+     - The obligation is stated as 48 beats, or 40 for a source that offers each frame 100 cycles late.
+     - ``test=workload`` (source peak of 48 beats measured)

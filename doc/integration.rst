@@ -70,9 +70,10 @@ Vertex source
 -------------
 
 The matcher raises ``vtx_ready`` only while it holds a crossing's peak list, about 525 cycles after
-the crossing starts. The vertex source must hold each frame until then. With crossings back to back
-this is up to 40 beats (two and a half frames) waiting upstream, so the link receiver's buffer must hold
-at least 40 beats of 78 bits. A frame that is late by more than one crossing is discarded as stale and
+the crossing starts. The vertex source must hold each frame until then. With crossings back to back,
+and each frame offered when its crossing starts, crossings K+1 and K+2 have started by the time K's list
+is loaded, so 48 beats (three frames) wait upstream. The link receiver's buffer must hold at least 48
+beats of 78 bits. A source that offers each frame 100 or more cycles after its crossing starts needs 40. A frame that is late by more than one crossing is discarded as stale and
 counted. The source must keep ``vtx_xid`` equal to the crossing number on every beat and may offer the
 next frame's first beat right after ``vtx_last``.
 

@@ -233,7 +233,8 @@ same window settings as the crossing (see the commit register).
 
 ``vtx_ready`` is high only while the matcher holds a crossing's peak list and has not taken the end of
 that crossing's frame. It rises about 525 cycles after the crossing starts, so the source must hold its
-frames until then. With crossings back to back up to 40 beats wait upstream.
+frames until then. With crossings back to back and each frame offered when its crossing starts, the
+frames of three crossings (48 beats) wait upstream when the list is loaded.
 
 Beats are judged against the ``xid`` of the list that the matcher holds, with ``d = (vtx_xid - xid)``
 modulo 256: equal when ``d`` is 0, newer when ``d`` is 1 to 127, older when ``d`` is 128 to 255.
