@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prove a netlist of the layout flow equal to the RTL with eqcheck, in functional mode."""
 import argparse
 import os
 import re
@@ -7,7 +6,7 @@ import shutil
 import subprocess
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Prove a netlist of the layout flow equal to the RTL in functional mode.")
 parser.add_argument("--top", required=True)
 parser.add_argument("--netlist", required=True, help="netlist to prove, with its scan chains stitched")
 parser.add_argument("--stages", required=True, help="folder that synthesis wrote with -stages")

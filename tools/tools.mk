@@ -4,6 +4,6 @@ THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 EQUIVALENCE = python3 tools/eqcheck.py --threads $(THREADS)
-DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 SIGNOFF = signoff
 CHECK_LOG = sh tools/check_log.sh
