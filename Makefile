@@ -98,7 +98,7 @@ $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def
 check-floorplan: $(CHECK_DEF)
-	DEF=$(CHECK_DEF) LEFS="$(LEFS)" $(DRAW) scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(RESULTS)/7_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
@@ -109,5 +109,6 @@ $(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sum
 	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/eqcheck $(RTL_FILES)
 eqcheck: $(BUILD)/eqcheck/report.json
 
-$(BUILD)/layout.png: $(RESULTS)/7_place.def flow/image.tcl
-	IN_DEF=$< IMAGE=$@ LEFS="$(LEFS)" $(DRAW) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
+$(STAMPS)/image.sum: $(RESULTS)/7_place.def flow/image.tcl
+$(BUILD)/layout.png: $(STAMPS)/image.sum
+	IN_DEF=$(RESULTS)/7_place.def IMAGE=$@ LEFS="$(LEFS)" $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }

@@ -1,6 +1,3 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets. Run in openroad with
-# LEFS, DEF and SIGNAL_LAYERS set; exits 1 on the first run of failures.
-
 # TARGETS
 set region_fill_limit 0.60      ;# cell area over region area, before the clock tree
 set halo 20.0                   ;# keep-out around each macro stack, um
