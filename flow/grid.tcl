@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 stripes over the whole core are the block's supply pins, since TopMetal2 belongs to the chip.
-# The spines get no Metal5 stripes until the drop asks for them: any stripe there cuts the rails' vias
-# to TopMetal1 for some 8 um on each side (PDN-0179).
+# The spines get no Metal5 stripes until the drop asks for them. Any stripe there, even 1 um wide and over
+# a rail of its own net, leaves the rails within some 8 um of it without vias up to TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
