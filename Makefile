@@ -103,11 +103,11 @@ check-floorplan: $(CHECK_DEF)
 early: $(RESULTS)/7_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
-$(STAMPS)/eqcheck.sum: $(RESULTS)/7_place.def $(RTL_FILES) tools/eqcheck.py
-$(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sum
+$(STAMPS)/equivalence.sum: $(RESULTS)/7_place.def $(RTL_FILES) tools/eqcheck.py
+$(BUILD)/equivalence/report.json: $(STAMPS)/equivalence.sum
 	$(EQUIVALENCE) --top $(TOP) --netlist $(RESULTS)/7_place.v --stages $(SYNTH)/stages \
-	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/eqcheck $(RTL_FILES)
-eqcheck: $(BUILD)/eqcheck/report.json
+	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/equivalence $(RTL_FILES)
+eqcheck: $(BUILD)/equivalence/report.json
 
 $(STAMPS)/image.sum: $(RESULTS)/7_place.def flow/image.tcl
 $(BUILD)/layout.png: $(STAMPS)/image.sum
