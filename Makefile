@@ -34,7 +34,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place early eqcheck check-floorplan image FORCE
+.PHONY: synth floorplan place early eqcheck check-floorplan image ci FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
@@ -112,3 +112,13 @@ eqcheck: $(BUILD)/equivalence/report.json
 $(STAMPS)/image.sum: $(RESULTS)/7_place.def flow/image.tcl
 $(BUILD)/layout.png: $(STAMPS)/image.sum
 	IN_DEF=$(RESULTS)/7_place.def IMAGE=$@ LEFS="$(LEFS)" $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# Sign-off's source checks, then the flow through placement with its own checks, the early sign-off of
+# the placed design and the equivalence of its netlist with the RTL.
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
