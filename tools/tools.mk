@@ -7,3 +7,6 @@ EQUIVALENCE = python3 tools/eqcheck.py --threads $(THREADS)
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 SIGNOFF = signoff
 CHECK_LOG = sh tools/check_log.sh
+
+# Four-state simulation with the kit's cell models, their timing left out: $(call SIMULATE,TOP) FILES +PLUSARGS
+SIMULATE = poppy sim -nospecify --top $(1)
