@@ -122,3 +122,38 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) eqcheck
+
+# SIMULATION AND TARGET CHECKS
+# GATE_NETLIST defaults to the routed netlist once it exists. GATE_NETLIST, RTL_FILES, CHECK_DEF and
+# CLOCK_DB can name a scratch copy with a fault put in, to see a check fail.
+VERIFY := $(BUILD)/verify
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(RESULTS)/7_place.v)
+FREEZE_DEF ?= $(RESULTS)/1_floorplan.def
+CLOCK_DB ?= $(RESULTS)/8_cts.odb
+.PHONY: scan-sim xprop-sim check-targets
+
+scan-sim:
+	@mkdir -p $(VERIFY)
+	tclsh scripts/scan_chains.tcl $(GATE_NETLIST) $(VERIFY)/scan_chains.args
+	$(call SIMULATE,scan_shift_tb) tests/scan_shift_tb.sv $(GATE_NETLIST) $(CELL_MODELS) $$(cat $(VERIFY)/scan_chains.args) \
+	    > $(VERIFY)/scan_sim.log 2>&1 || { tail -30 $(VERIFY)/scan_sim.log; exit 1; }
+	@grep -e 'bits wrong' -e '^SCAN' $(VERIFY)/scan_sim.log
+	@grep -q '^SCAN PASS' $(VERIFY)/scan_sim.log
+
+xprop-sim:
+	@mkdir -p $(VERIFY)
+	$(call SIMULATE,xprop_tb) tests/xprop_tb.sv $(RTL_FILES) $(CELL_MODELS) \
+	    > $(VERIFY)/xprop_sim.log 2>&1 || { tail -30 $(VERIFY)/xprop_sim.log; exit 1; }
+	@grep '^XPROP' $(VERIFY)/xprop_sim.log
+	@grep -q '^XPROP PASS' $(VERIFY)/xprop_sim.log
+
+# Every check runs, and the target fails if any of them fails.
+check-targets:
+	@status=0; \
+	FREEZE_DEF=$(FREEZE_DEF) DEF=$(CHECK_DEF) LEFS="$(LEFS)" $(OPENROAD) scripts/check_utilization.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	CLOCK_DB=$(CLOCK_DB) $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
+	exit $$status
