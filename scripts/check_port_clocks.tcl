@@ -8,6 +8,10 @@ if {![info exists ::env(CLOCK_DB)] || ![file readable $::env(CLOCK_DB)]} {
     exit 1
 }
 set ::env(IN_DB) $::env(CLOCK_DB)
+
+# Only the slow corner is loaded, because with several corners the early and late arrivals come from
+# different ones.
+unset -nocomplain ::env(FAST_LIBS)
 set ::env(CLOCK_TREE_BUILT) 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/../flow/load.tcl
