@@ -45,7 +45,7 @@ plusargs.
      - high
      - The crossing's holding registers have no reset. The front end drops its request level as soon
        as it sees the acknowledge. The interface note states each reset's outcome.
-     - ``test=resets`` (core reset at 9 offsets of a read, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset)
+     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset)
    * - R5
      - The greedy step as a tree over 2 x 16 distances takes about 8.5 ns at the slow corner.
      - high
@@ -117,7 +117,7 @@ plusargs.
        there was none.
      - medium
      - The crossing's out-of-window pairs are subtracted as well.
-     - ``test=contention`` and the random runs, which check ``PAIRS_DROPPED`` against ``PAIRS_OUT_OF_WINDOW``
+     - ``test=contention`` (crossing 0x48: 105 pairs outside the window, none dropped, both counters read before and after it)
    * - P1
      - The plan's figure of 40 beats waiting upstream assumed that frames trickle in. A source that
        offers each frame in full when its crossing starts has three frames (48 beats) waiting when the
