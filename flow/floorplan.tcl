@@ -102,6 +102,14 @@ foreach bank {0 1 2 3} {
     }
 }
 
+# MATCHER JOIN
+# The matcher's north arm reaches its east arm only round the foot of the north-east stack, where the
+# wires between them pile up. Cells there are held to 30% of the rows, to leave the vertical tracks to
+# those wires.
+set join 40.0
+create_blockage -region [list [expr {$spine_x1 - $join}] $spine_y1 $spine_x1 [expr {$spine_y1 + $join}]] \
+    -max_density 30
+
 # UNIT AREAS
 # Each unit's cells carry its instance name as a prefix, and the cells of no unit are the test and reset
 # logic of the top. A flip-flop counts at the area of its scan twin, which the next step swaps in.

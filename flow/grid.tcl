@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each via stack from a rail up to TopMetal1 is two cuts wide. A stack as wide as the stripe closes every
+# vertical track of Metal2 and Metal4 under it, and global routing overflowed along the stripes; two cuts
+# still carry far more than a rail's share of current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # MACRO GRID
 # The macros' supply pins run upright on Metal4; Metal5 stripes cross them and reach TopMetal1 above.

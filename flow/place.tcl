@@ -2,7 +2,9 @@ source [file dirname [info script]]/load.tcl
 
 # PLACEMENT AFTER THE STITCH
 # The stitch moved no cell but added the lockup latch and the output buffers, and the chains pull on the
-# flip-flops; an incremental pass keeps the first placement and regions.
+# flip-flops; an incremental pass keeps the first placement and regions. It sees the router's layer
+# capacity, so that it spreads cells where the wires will crowd.
+source [file dirname [info script]]/routing_layers.tcl
 global_placement -incremental -density 0.65
 
 # ELECTRICAL AND TIMING REPAIR
