@@ -17,6 +17,7 @@ LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRA
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SLOW_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SIGNAL_LAYERS := Metal2-Metal5
 
 # RTL
@@ -34,11 +35,12 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place early eqcheck check-floorplan image ci FORCE
+.PHONY: synth floorplan place cts early eqcheck check-floorplan image ci FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
 place: $(RESULTS)/7_place.def
+cts: $(RESULTS)/8_cts.odb
 image: $(BUILD)/layout.png
 
 # CONTENT STAMPS
@@ -93,6 +95,17 @@ $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
 	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)
 	$(CHECK_LOG) $(LOGS)/place.log $(LOGS)/shift_report.log
+
+# CLOCK TREE AND ROUTING
+# From the tree on, every stage times the fast corner beside the slow one, and behind the tree the SDC
+# propagates the clocks.
+CORNERS_ENV = FAST_LIBS="$(FAST_LIBS)"
+TREE_ENV = $(CORNERS_ENV) CLOCK_TREE_BUILT=1
+
+$(STAMPS)/cts.sum: $(RESULTS)/7_place.def flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC)
+$(RESULTS)/8_cts.odb: $(STAMPS)/cts.sum
+	$(call run_layout,cts,IN_DB=$(RESULTS)/7_place.odb $(CORNERS_ENV))
+	$(CHECK_LOG) $(LOGS)/cts.log
 
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.

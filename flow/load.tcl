@@ -1,7 +1,18 @@
 # LIBRARIES AND DESIGN
+# Stages that repair hold time the fast corner beside the slow one.
 set_thread_count $::env(THREADS)
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(IN_DB)]} {
@@ -15,6 +26,11 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # CONSTRAINTS AND WIRES
+# Behind the clock tree the SDC propagates the clocks and counts the port budgets from the registers' mean
+# arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
