@@ -5,6 +5,7 @@ RESULTS := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
+FINAL := $(BUILD)/final
 
 include tools/tools.mk
 
@@ -18,6 +19,8 @@ SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SLOW_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELL_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 SIGNAL_LAYERS := Metal2-Metal5
 
 # RTL
@@ -32,15 +35,18 @@ endif
 SDC := constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS
+export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS FINAL
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts early eqcheck check-floorplan image ci FORCE
+.PHONY: synth floorplan place cts route final gds early eqcheck check-floorplan image ci FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
 place: $(RESULTS)/7_place.def
 cts: $(RESULTS)/8_cts.odb
+route: $(RESULTS)/10_route.odb
+final: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
 image: $(BUILD)/layout.png
 
 # CONTENT STAMPS
@@ -107,6 +113,28 @@ $(RESULTS)/8_cts.odb: $(STAMPS)/cts.sum
 	$(call run_layout,cts,IN_DB=$(RESULTS)/7_place.odb $(CORNERS_ENV))
 	$(CHECK_LOG) $(LOGS)/cts.log
 
+$(STAMPS)/global_route.sum: $(RESULTS)/8_cts.odb flow/load.tcl flow/reports.tcl flow/routing_layers.tcl \
+    flow/global_route.tcl
+$(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_layout,global_route,IN_DB=$(RESULTS)/8_cts.odb $(TREE_ENV))
+
+$(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb flow/load.tcl flow/route.tcl
+$(RESULTS)/10_route.odb: $(STAMPS)/route.sum
+	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb $(TREE_ENV))
+
+# FINAL VIEWS
+# Fill, then the DEF, netlist, SDC and SPEF of the routed design, and its GDS from the kit's own cell and
+# macro layouts.
+$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl
+$(FINAL)/$(TOP).def: $(STAMPS)/final.sum
+	$(call run_layout,final,IN_DB=$(RESULTS)/10_route.odb WRITE_DEF=1 $(TREE_ENV))
+
+KLAYOUT = klayout -zz
+$(STAMPS)/gds.sum: $(FINAL)/$(TOP).def flow/gds.py
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds.sum
+	$(KLAYOUT) -rd def_file=$(FINAL)/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
+	    -rd lef="$(LEFS)" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
+
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def
@@ -122,9 +150,10 @@ $(BUILD)/equivalence/report.json: $(STAMPS)/equivalence.sum
 	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/equivalence $(RTL_FILES)
 eqcheck: $(BUILD)/equivalence/report.json
 
-$(STAMPS)/image.sum: $(RESULTS)/7_place.def flow/image.tcl
+# The picture of the routed design; doc/layout.png is a copy of it.
+$(STAMPS)/image.sum: $(FINAL)/$(TOP).def flow/image.tcl
 $(BUILD)/layout.png: $(STAMPS)/image.sum
-	IN_DEF=$(RESULTS)/7_place.def IMAGE=$@ LEFS="$(LEFS)" $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
+	IN_DEF=$(FINAL)/$(TOP).def IMAGE=$@ LEFS="$(LEFS)" $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, then the flow through placement with its own checks, the early sign-off of
@@ -170,3 +199,4 @@ check-targets:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	CLOCK_DB=$(CLOCK_DB) $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
 	exit $$status
+
