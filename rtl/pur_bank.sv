@@ -31,8 +31,11 @@ module pur_bank (
   logic        modify_copy;
   logic [7:0]  modify_word;
   logic [11:0] modify_increment;
-  logic        modify_from_last;
-  logic        modify_from_prior;
+  logic        wait_hit_last;
+  logic        wait_hit_prior;
+  logic        take_last;             // one-hot choice of the value to add to
+  logic        take_prior;
+  logic [1:0]  take_copy;
 
   // Sums written at the last two edges
   logic        last_valid;
@@ -101,21 +104,23 @@ module pur_bank (
 
   // Forwarding compare
   // A read misses the writes of its own edge and the next one. Both are still held in the last and
-  // prior registers when its data is captured, so the compare is made a cycle early and registered.
+  // prior registers when its data is captured, so the choice is made a cycle early and registered.
+  assign wait_hit_last = modify_valid && modify_word == wait_word;
+  assign wait_hit_prior = last_valid && last_word == wait_word;
+
   always_ff @(posedge clk) begin
-    modify_from_last <= modify_valid && modify_word == wait_word;
-    modify_from_prior <= last_valid && last_word == wait_word;
+    take_last <= wait_hit_last;
+    take_prior <= !wait_hit_last && wait_hit_prior;
+    take_copy[0] <= !wait_hit_last && !wait_hit_prior && !wait_copy;
+    take_copy[1] <= !wait_hit_last && !wait_hit_prior && wait_copy;
   end
 
   // Saturating add
   always_comb begin
-    if (modify_from_last) begin
-      base = last_data;
-    end else if (modify_from_prior) begin
-      base = prior_data;
-    end else begin
-      base = read_data[modify_copy];
-    end
+    base = ({32{take_last}} & last_data)
+           | ({32{take_prior}} & prior_data)
+           | ({32{take_copy[0]}} & read_data[0])
+           | ({32{take_copy[1]}} & read_data[1]);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_total[lane] = {1'b0, base[8*lane +: 8]} + {6'd0, modify_increment[3*lane +: 3]};
       sum[8*lane +: 8] = lane_total[lane][8] ? 8'hFF : lane_total[lane][7:0];
