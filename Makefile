@@ -103,18 +103,19 @@ $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(CHECK_LOG) $(LOGS)/place.log $(LOGS)/shift_report.log
 
 # CLOCK TREE AND ROUTING
-# From the tree on, every stage times the fast corner beside the slow one, and behind the tree the SDC
-# propagates the clocks.
-CORNERS_ENV = FAST_LIBS="$(FAST_LIBS)"
+# From the tree on, every stage times both modes at the slow and the fast corner, and behind the tree the
+# SDC propagates the clocks.
+MODES := func $(SDC) shift constraints/shift.sdc
+CORNERS_ENV = FAST_LIBS="$(FAST_LIBS)" MODES="$(MODES)"
 TREE_ENV = $(CORNERS_ENV) CLOCK_TREE_BUILT=1
 
-$(STAMPS)/cts.sum: $(RESULTS)/7_place.def flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC)
+$(STAMPS)/cts.sum: $(RESULTS)/7_place.def flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC) constraints/shift.sdc
 $(RESULTS)/8_cts.odb: $(STAMPS)/cts.sum
 	$(call run_layout,cts,IN_DB=$(RESULTS)/7_place.odb $(CORNERS_ENV))
 	$(CHECK_LOG) $(LOGS)/cts.log
 
 $(STAMPS)/global_route.sum: $(RESULTS)/8_cts.odb flow/load.tcl flow/reports.tcl flow/routing_layers.tcl \
-    flow/global_route.tcl
+    flow/global_route.tcl $(SDC) constraints/shift.sdc
 $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 	$(call run_layout,global_route,IN_DB=$(RESULTS)/8_cts.odb $(TREE_ENV))
 
@@ -125,7 +126,7 @@ $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
 # FINAL VIEWS
 # Fill, then the DEF, netlist, SDC and SPEF of the routed design, and its GDS from the kit's own cell and
 # macro layouts.
-$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl
+$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl $(SDC) constraints/shift.sdc
 $(FINAL)/$(TOP).def: $(STAMPS)/final.sum
 	$(call run_layout,final,IN_DB=$(RESULTS)/10_route.odb WRITE_DEF=1 $(TREE_ENV))
 

@@ -22,16 +22,15 @@ detailed_placement
 # TIMING BEHIND THE TREE
 # Read again, the SDC counts the port budgets from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 
 # REPAIR
 # Setup keeps 0.36 ns, 5% of the core period, in hand on every path, so that the kit update's 10% more wire
 # capacitance can be closed by ECO. Hold keeps 0.1 ns, which the macros' inputs need to stay met after
-# routing and extraction.
-repair_timing -setup -setup_margin 0.36
-repair_timing -hold -hold_margin 0.1
+# routing. Both are repaired in one call, because shift mode pads the clock crossings for hold, and in
+# functional mode these paths have a bound of one core period.
+repair_timing -setup_margin 0.36 -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 global_connect

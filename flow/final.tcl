@@ -19,10 +19,9 @@ write_verilog $final/$::env(TOP).v
 write_sdc $final/$::env(TOP).sdc
 
 # EXTRACTED TIMING
-# One extraction with the kit's nominal rules, read at both corners.
+# One extraction with the kit's nominal rules, read in every scene.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(TOP).spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $final/$::env(TOP).spef
-}
+read_spef $final/$::env(TOP).spef
+report_parasitic_annotation > $reports/final_parasitics.rpt
 report_stage final

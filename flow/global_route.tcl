@@ -19,8 +19,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_timing -setup -setup_margin 0.36
-repair_timing -hold -hold_margin 0.1
+# Extraction takes some 70 ps from the hold slack at the macros' inputs, so hold keeps 0.15 ns here.
+repair_timing -setup_margin 0.36 -hold_margin 0.15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,16 +1,11 @@
 # LIBRARIES AND DESIGN
-# Stages that repair hold time the fast corner beside the slow one.
 set_thread_count $::env(THREADS)
+set corner_libs [dict create slow $::env(SLOW_LIBS)]
 if {[info exists ::env(FAST_LIBS)]} {
-    define_corners slow fast
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(FAST_LIBS) {
-        read_liberty -corner fast $lib
-    }
-} else {
-    foreach lib $::env(SLOW_LIBS) {
+    dict set corner_libs fast $::env(FAST_LIBS)
+}
+foreach libs [dict values $corner_libs] {
+    foreach lib $libs {
         read_liberty $lib
     }
 }
@@ -26,12 +21,48 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # CONSTRAINTS AND WIRES
-# Behind the clock tree the SDC propagates the clocks and counts the port budgets from the registers' mean
-# arrival.
+# From the clock tree on, stages time every mode at the slow and the fast corner, each pair a scene such
+# as shift_fast. Earlier stages time the SDC alone at the slow corner. Behind the tree the SDC propagates
+# the clocks and counts the port budgets from the registers' mean arrival.
+set modes [list func $::env(SDC)]
+if {[info exists ::env(MODES)]} {
+    set modes $::env(MODES)
+}
+set scenes {}
+if {[dict size $corner_libs] > 1 || [llength $modes] > 2} {
+    foreach {mode sdc} $modes {
+        set_mode $mode
+    }
+    foreach {mode sdc} $modes {
+        dict for {corner libs} $corner_libs {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs
+            lappend scenes ${mode}_$corner
+        }
+    }
+}
+
+proc read_constraints {} {
+    if {![llength $::scenes]} {
+        read_sdc $::env(SDC)
+        if {[info exists ::clock_tree_built]} {
+            set_propagated_clock [all_clocks]
+        }
+        return
+    }
+    foreach {mode sdc} $::modes {
+        read_sdc -mode $mode $sdc
+        if {[info exists ::clock_tree_built]} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode [lindex $::modes 0]
+}
+
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CELLS THAT NO STEP MAY ADD

@@ -7,9 +7,15 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing_layers.tcl
 global_placement -incremental -density 0.65
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches. Inputs under case analysis (scan_en, test_mode) get
+# none here; repair_design buffers their nets below.
+source [file dirname [info script]]/regions.tcl
+buffer_ports -inputs -outputs
+join_regions
+
 # ELECTRICAL AND TIMING REPAIR
 # Nets under case analysis (scan_en, test_mode) are buffered too, so that scan_en gets its tree.
-source [file dirname [info script]]/regions.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 join_regions

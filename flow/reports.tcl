@@ -4,37 +4,37 @@ proc report_stage {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # SLACK BY CORNER AND GROUP
+    # SLACK BY SCENE AND GROUP
     set file [open $reports/${stage}_slack.rpt w]
-    foreach corner {slow fast} {
+    foreach scene $::scenes {
         foreach {side word} {max setup min hold} {
-            foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+            foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
                 set clock [get_property $path endpoint_clock]
                 set clock [expr {$clock eq "" ? "-" : [get_name $clock]}]
-                puts $file [format "%-5s %-6s %-9s %8.3f  %s" $corner $word $clock [get_property $path slack] \
+                puts $file [format "%-10s %-5s %-8s %8.3f  %s" $scene $word $clock [get_property $path slack] \
                     [get_full_name [get_property $path endpoint]]]
             }
         }
     }
     close $file
-    set setup [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
+    set setup [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0]
     set hold [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
     with_output_to_variable tns [list report_tns -max]
 
-    report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-        > $reports/${stage}_setup_paths.rpt
+    report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout} \
+        -digits 3 > $reports/${stage}_setup_paths.rpt
     report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
         > $reports/${stage}_hold_paths.rpt
-    report_checks -path_delay max -corner slow -slack_max 0.36 -group_path_count 1000 -format end \
+    report_checks -path_delay max -scenes func_slow -slack_max 0.36 -group_path_count 1000 -format end \
         > $reports/${stage}_margin.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
     # Macro reads and writes, as the timing plan names them
     set macros [get_cells -filter "ref_name == $::env(SRAM)"]
     set named $reports/${stage}_macro_paths.rpt
-    report_checks -path_delay max -corner slow -format end -group_path_count 5 \
+    report_checks -path_delay max -scenes func_slow -format end -group_path_count 5 \
         -through [get_pins -of_objects $macros -filter "direction == output"] > $named
-    report_checks -path_delay max -corner slow -format end -group_path_count 5 \
+    report_checks -path_delay max -scenes func_slow -format end -group_path_count 5 \
         -to [get_pins -of_objects $macros -filter "direction == input"] >> $named
     report_checks -path_delay min -format end -group_path_count 5 \
         -to [get_pins -of_objects $macros -filter "direction == input"] >> $named
@@ -53,15 +53,15 @@ proc report_stage {stage} {
         dict set at_ports [get_full_name $cell] 1
     }
     set file [open $clock_report a]
-    puts $file [format "\n%-9s %-5s %6s %8s %8s %8s  %s" clock corner sinks mean_ns spread_ns port_ns \
+    puts $file [format "\n%-9s %-10s %6s %8s %8s %8s  %s" clock scene sinks mean_ns spread_ns port_ns \
         "farthest port register"]
     foreach clock {clk_core clk_reg} {
-        foreach corner {slow fast} {
+        foreach scene {func_slow func_fast} {
             set arrivals {}
             foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
                 set cell [get_cells -of_objects $pin]
                 if {[get_property $cell is_macro]} continue
-                with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+                with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
                 if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
                     dict set arrivals [get_full_name $cell] [expr {($early + $late) / 2}]
                 }
@@ -76,7 +76,7 @@ proc report_stage {stage} {
                     set farthest $cell
                 }
             }
-            puts $file [format "%-9s %-5s %6d %8.3f %8.3f %8.3f  %s" $clock $corner [llength $times] $mean \
+            puts $file [format "%-9s %-10s %6d %8.3f %8.3f %8.3f  %s" $clock $scene [llength $times] $mean \
                 [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $worst $farthest]
         }
     }
@@ -98,7 +98,8 @@ proc report_stage {stage} {
         }
     }
 
-    # The run table's figures: setup at the slow corner, hold over both corners, cell area without fill
+    # The run table's figures: functional setup at the slow corner, hold in every scene, cell area without
+    # fill
     set file [open $reports/${stage}_summary.txt w]
     set line "stage %s wns_ns %.3f tns_ns %.3f hold_ns %.3f area_um2 %.0f hold_buffers %d hold_area_um2 %.0f"
     puts $file [format $line $stage [get_property $setup slack] [lindex $tns end] [get_property $hold slack] $area \
