@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS FINAL
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds early eqcheck check-floorplan image ci FORCE
+.PHONY: synth floorplan place cts route final gds signoff project-checks early eqcheck check-floorplan image ci FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
@@ -201,3 +201,20 @@ check-targets:
 	CLOCK_DB=$(CLOCK_DB) $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
 	exit $$status
 
+# SIGN-OFF
+# From a clean checkout: the flow to GDS and the whole sign-off run, then the project's own checks. More
+# checks join by name in PROJECT_CHECKS. Both parts run, and either failing fails the target.
+SIGNOFF_OUT ?= build/signoff/full
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim
+project-checks: $(PROJECT_CHECKS)
+
+# The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
+# points are generated from the final DEF and committed.
+signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
+	python3 flow/power_sources.py $< $@
+
+signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
