@@ -79,6 +79,9 @@ module pur_pairgen (
   logic        create_b;
   logic        create;
   logic [7:0]  create_xid;
+  logic        awaited_a;
+  logic        awaited_b;
+  logic        beside_a;               // B's sof in the cycle in which A's opens a crossing
   logic        join_a;
   logic        join_b;
   logic        discard_a;
@@ -89,7 +92,8 @@ module pur_pairgen (
   logic        window_for_b;
   logic [2:0]  window_age;
   logic [7:0]  window_xid;
-  logic        window_miss;
+  logic        miss_a;
+  logic        miss_b;
   logic        good_a;
   logic        good_b;
 
@@ -123,9 +127,12 @@ module pur_pairgen (
   assign create = create_a || create_b;
   assign create_xid = beat_sof_a ? beat_xid_a : beat_xid_b;
 
-  assign join_a = beat_sof_a && window_open && !window_for_b && beat_xid_a == window_xid;
-  assign join_b = beat_sof_b && ((create_a && beat_xid_b == beat_xid_a)
-                                 || (window_open && window_for_b && beat_xid_b == window_xid));
+  // The other arm's first sof in its window is judged, and it joins when its xid matches.
+  assign awaited_a = beat_sof_a && window_open && !window_for_b;
+  assign awaited_b = beat_sof_b && window_open && window_for_b;
+  assign join_a = awaited_a && beat_xid_a == window_xid;
+  assign beside_a = create_a && beat_sof_b;
+  assign join_b = (awaited_b && beat_xid_b == window_xid) || (beside_a && beat_xid_b == beat_xid_a);
 
   assign take_a = create_a || join_a;
   assign take_b = create_b || join_b;
@@ -133,7 +140,9 @@ module pur_pairgen (
   assign discard_b = beat_sof_b && !take_b;
   assign crossing_new = create;
 
-  assign window_miss = window_open && window_age == 3'd7 && !join_a && !join_b;
+  // The awaited arm is missing when its window ends without a sof or its sof has another xid.
+  assign miss_a = window_open && !window_for_b && !join_a && (awaited_a || window_age == 3'd7);
+  assign miss_b = !join_b && (awaited_b || beside_a || (window_open && window_for_b && window_age == 3'd7));
 
   // ==== SLOT ====
 
@@ -185,12 +194,12 @@ module pur_pairgen (
       good_b <= 1'b0;
     end else begin
       if (create) begin
-        window_open <= !(create_a && join_b);
+        window_open <= !beside_a;
         window_for_b <= create_a;
         window_age <= 3'd1;
         window_xid <= create_xid;
       end else if (window_open) begin
-        window_open <= !join_a && !join_b && window_age != 3'd7;
+        window_open <= !awaited_a && !awaited_b && window_age != 3'd7;
         window_age <= window_age + 3'd1;
       end
       good_a <= (good_a && !create) || frame_done_a;
@@ -324,8 +333,8 @@ module pur_pairgen (
       cnt_pairs_dropped <= '0;
     end else begin
       cnt_crossings <= start_event;
-      cnt_frame_err_a <= frame_error_a || (window_miss && !window_for_b);
-      cnt_frame_err_b <= frame_error_b || (window_miss && window_for_b);
+      cnt_frame_err_a <= frame_error_a || miss_a;
+      cnt_frame_err_b <= frame_error_b || miss_b;
       cnt_frames_discarded <= {1'b0, discard_a} + {1'b0, discard_b};
       cnt_pairs_dropped <= (slot_crossing && slot_cycle == CYCLE_DROPPED) ? dropped : 9'd0;
     end
