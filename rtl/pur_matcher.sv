@@ -33,10 +33,11 @@ module pur_matcher
   localparam int LANES = 4;
   localparam int BEAT_W = 77;           // last, xid, lane, z, t
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     COLLECT,
-    DRAIN,
+    SORT,
+    MERGE,
     EMIT
   } state_t;
 
@@ -81,7 +82,9 @@ module pur_matcher
   assign vtx_ready = edge_vtx_ready;
 
   // CLOCK GATE
-  assign gate_enable = state != IDLE || list_valid;
+  logic record_valid;
+
+  assign gate_enable = state != IDLE || record_valid || list_valid;
 
   pur_clock_gate u_clock_gate (
     .clk         (clk),
@@ -139,7 +142,6 @@ module pur_matcher
   assign edge_beat = {edge_vtx_last, edge_vtx_xid, edge_vtx_lane, edge_vtx_z, edge_vtx_t};
   assign edge_taken = edge_vtx_valid && ready_seen;
   assign collecting = state == COLLECT;
-  assign replay = collecting && held_count != 2'd0;
   assign beat = replay ? held[0] : edge_beat;
   assign beat_present = replay || edge_taken;
   assign {beat_last, beat_xid, beat_lane, beat_z, beat_t} = beat;
@@ -197,7 +199,7 @@ module pur_matcher
   end
 
   // CONTROL
-  // The last beat's distances are merged in the one DRAIN cycle.
+  // The last beat's distances are sorted in SORT and merged in MERGE.
   logic emit_last;
 
   always_comb begin
@@ -210,10 +212,13 @@ module pur_matcher
       end
       COLLECT: begin
         if (frame_end || close_missing) begin
-          state_next = DRAIN;
+          state_next = SORT;
         end
       end
-      DRAIN: begin
+      SORT: begin
+        state_next = MERGE;
+      end
+      MERGE: begin
         state_next = EMIT;
       end
       default: begin
@@ -226,15 +231,19 @@ module pur_matcher
 
   assign ready_next = state_next == COLLECT && held_count_next == 2'd0;
 
+  // The replay select is registered with the state, so that the distance
+  // stage starts at a flip-flop and not at the state decode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       held_count <= '0;
+      replay <= 1'b0;
       cnt_vtx_beats_discarded <= 1'b0;
       cnt_vtx_frames_missing <= 1'b0;
     end else begin
       state <= state_next;
       held_count <= held_count_next;
+      replay <= state_next == COLLECT && held_count_next != 2'd0;
       cnt_vtx_beats_discarded <= discard;
       cnt_vtx_frames_missing <= close_missing;
     end
@@ -281,6 +290,25 @@ module pur_matcher
     end
   end
 
+  // LANE SORT
+  // Valid lanes go first, so the best lane is valid when any lane is and
+  // the next one when two are, for every peak alike.
+  logic       sorted_best_valid;
+  logic       sorted_next_valid;
+  logic [3:0] sorted_beat;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      sorted_best_valid <= 1'b0;
+      sorted_next_valid <= 1'b0;
+      sorted_beat <= '0;
+    end else begin
+      sorted_best_valid <= distance_lane != 4'd0;
+      sorted_next_valid <= (distance_lane & (distance_lane - 4'd1)) != 4'd0;
+      sorted_beat <= distance_beat;
+    end
+  end
+
   // KEPT CANDIDATES
   // The first candidate of a peak is always its first free one, so the
   // greedy step compares the first candidates only.
@@ -291,8 +319,9 @@ module pur_matcher
   logic [NPEAK-1:0][7:0] second_distance;
   logic [NPEAK-1:0][5:0] second_vertex;
   logic                  emitting;
-  logic                  any_win;
   logic [5:0]            win_vertex;
+  logic [NPEAK-1:0]      first_hit;
+  logic [5:0]            record_vertex;
 
   assign emitting = state == EMIT;
 
@@ -300,11 +329,15 @@ module pur_matcher
     logic [LANES-1:0][LANES-1:0] ahead;         // [a][b]: lane a goes before lane b
     logic [LANES-1:0]            pick_best;
     logic [LANES-1:0]            pick_next;
-    logic                        best_valid;
+    logic [7:0]                  pick_best_distance;
+    logic [1:0]                  pick_best_lane;
+    logic [7:0]                  pick_next_distance;
+    logic [1:0]                  pick_next_lane;
     logic [7:0]                  best_distance;
-    logic [5:0]                  best_vertex;
-    logic                        next_valid;
+    logic [1:0]                  best_lane;
     logic [7:0]                  next_distance;
+    logic [1:0]                  next_lane;
+    logic [5:0]                  best_vertex;
     logic [5:0]                  next_vertex;
     logic                        first_stays;
     logic                        second_stays;
@@ -315,8 +348,7 @@ module pur_matcher
     logic                        new_second_valid;
     logic [7:0]                  new_second_distance;
     logic [5:0]                  new_second_vertex;
-    logic                        first_hit;
-    logic                        second_hit;
+    logic                        second_lost;
 
     // Best two lanes of the beat, a tie to the lower lane
     for (genvar a = 0; a < LANES; a++) begin : g_row
@@ -344,26 +376,39 @@ module pur_matcher
     end
 
     always_comb begin
-      best_valid = 1'b0;
-      best_distance = '0;
-      best_vertex = '0;
-      next_valid = 1'b0;
-      next_distance = '0;
-      next_vertex = '0;
+      pick_best_distance = '0;
+      pick_best_lane = '0;
+      pick_next_distance = '0;
+      pick_next_lane = '0;
       for (int l = 0; l < LANES; l++) begin
-        best_valid = best_valid | (pick_best[l] & distance_lane[l]);
-        best_distance = best_distance | ({8{pick_best[l]}} & distance[p][l]);
-        best_vertex = best_vertex | ({6{pick_best[l]}} & {distance_beat, 2'(l)});
-        next_valid = next_valid | (pick_next[l] & distance_lane[l]);
-        next_distance = next_distance | ({8{pick_next[l]}} & distance[p][l]);
-        next_vertex = next_vertex | ({6{pick_next[l]}} & {distance_beat, 2'(l)});
+        pick_best_distance = pick_best_distance | ({8{pick_best[l]}} & distance[p][l]);
+        pick_best_lane = pick_best_lane | ({2{pick_best[l]}} & 2'(l));
+        pick_next_distance = pick_next_distance | ({8{pick_next[l]}} & distance[p][l]);
+        pick_next_lane = pick_next_lane | ({2{pick_next[l]}} & 2'(l));
       end
     end
 
+    always_ff @(posedge clk_gated or negedge rst_n) begin
+      if (!rst_n) begin
+        best_distance <= '0;
+        best_lane <= '0;
+        next_distance <= '0;
+        next_lane <= '0;
+      end else begin
+        best_distance <= pick_best_distance;
+        best_lane <= pick_best_lane;
+        next_distance <= pick_next_distance;
+        next_lane <= pick_next_lane;
+      end
+    end
+
+    assign best_vertex = {sorted_beat, best_lane};
+    assign next_vertex = {sorted_beat, next_lane};
+
     // Merge with the kept pair, whose vertices are earlier
-    assign first_stays = goes_before(first_valid[p], first_distance[p], best_valid, best_distance);
-    assign second_stays = goes_before(second_valid[p], second_distance[p], best_valid, best_distance);
-    assign first_follows = goes_before(first_valid[p], first_distance[p], next_valid, next_distance);
+    assign first_stays = goes_before(first_valid[p], first_distance[p], sorted_best_valid, best_distance);
+    assign second_stays = goes_before(second_valid[p], second_distance[p], sorted_best_valid, best_distance);
+    assign first_follows = goes_before(first_valid[p], first_distance[p], sorted_next_valid, next_distance);
 
     always_comb begin
       if (first_stays) begin
@@ -375,12 +420,12 @@ module pur_matcher
           new_second_distance = second_distance[p];
           new_second_vertex = second_vertex[p];
         end else begin
-          new_second_valid = best_valid;
+          new_second_valid = sorted_best_valid;
           new_second_distance = best_distance;
           new_second_vertex = best_vertex;
         end
       end else begin
-        new_first_valid = best_valid;
+        new_first_valid = sorted_best_valid;
         new_first_distance = best_distance;
         new_first_vertex = best_vertex;
         if (first_follows) begin
@@ -388,7 +433,7 @@ module pur_matcher
           new_second_distance = first_distance[p];
           new_second_vertex = first_vertex[p];
         end else begin
-          new_second_valid = next_valid;
+          new_second_valid = sorted_next_valid;
           new_second_distance = next_distance;
           new_second_vertex = next_vertex;
         end
@@ -396,35 +441,50 @@ module pur_matcher
     end
 
     // Exclusion update: a first candidate that names the winner's vertex
-    // gives way to the second, and a second that names it is dropped.
-    assign first_hit = any_win && first_valid[p] && first_vertex[p] == win_vertex;
-    assign second_hit = any_win && second_valid[p] && second_vertex[p] == win_vertex;
+    // gives way to the second. A second that names it is dropped a cycle
+    // later, from the record stage, which is in time because the two
+    // candidates of a peak never name the same vertex. A peak that is done
+    // or holds no candidate may take the update too, and so may every peak
+    // after an unmatched record (vertex 0, no head left), which changes
+    // nothing that is read again.
+    assign second_lost = record_valid && second_vertex[p] == record_vertex;
 
     always_ff @(posedge clk_gated or negedge rst_n) begin
       if (!rst_n) begin
         first_valid[p] <= 1'b0;
-        first_distance[p] <= '0;
-        first_vertex[p] <= '0;
         second_valid[p] <= 1'b0;
-        second_distance[p] <= '0;
-        second_vertex[p] <= '0;
       end else if (load) begin
         first_valid[p] <= 1'b0;
         second_valid[p] <= 1'b0;
       end else if (emitting) begin
-        if (first_hit) begin
-          first_valid[p] <= second_valid[p] && !second_hit;
-          first_distance[p] <= second_distance[p];
-          first_vertex[p] <= second_vertex[p];
+        if (first_hit[p]) begin
+          first_valid[p] <= second_valid[p] && !second_lost;
           second_valid[p] <= 1'b0;
-        end else if (second_hit) begin
+        end else if (second_lost) begin
           second_valid[p] <= 1'b0;
         end
       end else begin
         first_valid[p] <= new_first_valid;
+        second_valid[p] <= new_second_valid;
+      end
+    end
+
+    // Distances and vertices count only under their valid bits, so they
+    // need no load of their own.
+    always_ff @(posedge clk_gated or negedge rst_n) begin
+      if (!rst_n) begin
+        first_distance[p] <= '0;
+        first_vertex[p] <= '0;
+        second_distance[p] <= '0;
+        second_vertex[p] <= '0;
+      end else if (emitting) begin
+        if (first_hit[p]) begin
+          first_distance[p] <= second_distance[p];
+          first_vertex[p] <= second_vertex[p];
+        end
+      end else begin
         first_distance[p] <= new_first_distance;
         first_vertex[p] <= new_first_vertex;
-        second_valid[p] <= new_second_valid;
         second_distance[p] <= new_second_distance;
         second_vertex[p] <= new_second_vertex;
       end
@@ -433,27 +493,34 @@ module pur_matcher
 
   // GREEDY STEP
   // Every head is compared with every other, and ties go to the better rank.
+  // The first vertices are compared with each other beside the distances,
+  // so the winner marks the peaks that share its vertex directly.
   logic [NPEAK-1:0]            done;
   logic [NPEAK-1:0]            head;
+  logic                        any_head;
   logic [NPEAK-1:0][NPEAK-1:0] beats;       // [p][q]: head p wins against head q
+  logic [NPEAK-1:0][NPEAK-1:0] shared;      // [p][q]: first candidates of p and q name one vertex
   logic [NPEAK-1:0]            win;
 
   assign head = ~done & first_valid;
+  assign any_head = head != '0;
 
   for (genvar p = 0; p < NPEAK; p++) begin : g_head
     for (genvar q = 0; q < NPEAK; q++) begin : g_other
       if (p == q) begin : g_self
         assign beats[p][q] = 1'b1;
+        assign shared[p][q] = 1'b1;
       end else if (p < q) begin : g_better
         assign beats[p][q] = first_distance[p] <= first_distance[q];
+        assign shared[p][q] = first_vertex[p] == first_vertex[q];
       end else begin : g_worse
         assign beats[p][q] = !beats[q][p];
+        assign shared[p][q] = shared[q][p];
       end
     end
     assign win[p] = head[p] && &(beats[p] | ~head);
+    assign first_hit[p] = (win & shared[p]) != '0;
   end
-
-  assign any_win = |win;
 
   always_comb begin
     win_vertex = '0;
@@ -462,14 +529,12 @@ module pur_matcher
     end
   end
 
-  // RECORDS
+  // RECORD CHOICE
   // Once no head is left, the unmatched peaks follow in rank order.
-  logic [NPEAK-1:0]    pending;
-  logic [NPEAK-1:0]    lowest;
-  logic [NPEAK-1:0]    chosen;
-  logic [PEAK_W-1:0]   chosen_peak;
-  logic                record_last;
-  logic                record_empty;
+  logic [NPEAK-1:0] pending;
+  logic [NPEAK-1:0] lowest;
+  logic [NPEAK-1:0] chosen;
+  logic             final_record;
 
   assign pending = ~done;
 
@@ -482,17 +547,12 @@ module pur_matcher
     end
   end
 
-  assign chosen = any_win ? win : lowest;
-  assign record_last = (pending & ~chosen) == '0;
-  assign record_empty = pending == '0;
-  assign emit_last = emitting && record_last;
+  assign chosen = any_head ? win : lowest;
 
-  always_comb begin
-    chosen_peak = '0;
-    for (int p = 0; p < NPEAK; p++) begin
-      chosen_peak = chosen_peak | ({PEAK_W{chosen[p]}} & peaks[p]);
-    end
-  end
+  // The record is the last when at most one peak is pending, whichever wins,
+  // so the winner stays out of the state path.
+  assign final_record = (pending & ~lowest) == '0;
+  assign emit_last = emitting && final_record;
 
   // Slots past the end of the list start as done.
   always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -505,19 +565,54 @@ module pur_matcher
     end
   end
 
+  // RECORD STAGE
+  // The choice is registered and the record formed a cycle later, which
+  // keeps the peak mux out of the greedy step. No chosen peak means an
+  // empty crossing.
+  logic [NPEAK-1:0]  record_chosen;
+  logic              record_matched;
+  logic              record_last;
+  logic              record_empty;
+  logic [PEAK_W-1:0] chosen_peak;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      record_chosen <= '0;
+      record_matched <= 1'b0;
+      record_vertex <= '0;
+      record_last <= 1'b0;
+    end else if (emitting) begin
+      record_chosen <= chosen;
+      record_matched <= any_head;
+      record_vertex <= win_vertex;
+      record_last <= final_record;
+    end
+  end
+
+  assign record_empty = record_chosen == '0;
+
+  always_comb begin
+    chosen_peak = '0;
+    for (int p = 0; p < NPEAK; p++) begin
+      chosen_peak = chosen_peak | ({PEAK_W{record_chosen[p]}} & peaks[p]);
+    end
+  end
+
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       rec_data <= '0;
-    end else if (emitting) begin
-      rec_data <= {crossing_xid, record_last, record_empty, any_win, chosen_peak, win_vertex, vtx_missing, pairs_dropped, arm_missing};
+    end else if (record_valid) begin
+      rec_data <= {crossing_xid, record_last, record_empty, record_matched, chosen_peak, record_vertex, vtx_missing, pairs_dropped, arm_missing};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_valid <= 1'b0;
       rec_valid <= 1'b0;
     end else begin
-      rec_valid <= emitting;
+      record_valid <= emitting;
+      rec_valid <= record_valid;
     end
   end
 
