@@ -2,3 +2,27 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 synth_npeak16,edfc053,synthesis,-1.16,-492.2,,,,665193,NPEAK 16; 40743 logic cells; slack by fan-out wires before repair
 synth_npeak12,edfc053,synthesis,-1.05,-263.9,,,,576924,NPEAK 12; 34165 logic cells; slack by fan-out wires before repair
 place_trial,edfc053,detailed placement,0.48,0.00,-0.28,,,701406,NPEAK 12; ideal clocks; worst path u_matcher candidate merge
+matcher_base,edfc053,detailed placement,0.48,0.00,-0.28,,,,matcher as committed; merge +0.48 distance +0.65 greedy to record +0.69 greedy loop +0.74
+matcher_v1,edfc053,detailed placement,0.56,0.00,-0.29,,,,registered replay select with lane sort and record stages; distance stage +0.62 and greedy loop +0.72 unchanged
+matcher_x1,edfc053,detailed placement,1.11,0.00,-0.33,,,,beat register and lane sort stages with a vertex matrix and no record stage; matcher worst +1.17
+matcher_e2,edfc053,detailed placement,0.67,,,,,,x1 with the candidates held in place and a head flag per peak; distance stage +0.72
+matcher_x1_repeat,edfc053,detailed placement,1.11,0.00,-0.33,,,,x1 again; the same netlist and placement
+matcher_v1_saturate,edfc053,detailed placement,0.88,,,,,,v1 with saturation moved into the lane sort; distance stage +0.89
+matcher_x1_saturate,edfc053,detailed placement,1.12,,,,,,x1 with saturation moved into the lane sort; distance stage +1.18 and 16781 matcher cells
+matcher_x1_split,edfc053,detailed placement,0.73,0.00,-0.29,,,,x1 without the load branch on the candidate data; greedy loop +0.73 and distance stage +0.76
+matcher_x1_split_4threads,edfc053,detailed placement,0.73,,,,,,x1_split at 4 threads; the same placement
+matcher_e2_split,edfc053,detailed placement,0.65,,,,,,e2 on x1_split; distance stage +0.65
+matcher_e2_flag,edfc053,detailed placement,0.77,,,,,,e2_split with a lost-second flag per peak; distance stage +0.77
+matcher_x1_names,edfc053,detailed placement,1.11,,,,,,x1 with signals renamed; matcher worst +1.25
+matcher_base,2957f0c,final,1.03,0.00,0.08,0,0,726301,matcher as committed; placed WNS +0.55 (merge)
+matcher_x1_names,2957f0c,global route,1.15,,,1,,,placed WNS +1.12; global route stopped on one overflowing gcell edge
+matcher_x1_split,2957f0c,global route,1.04,,,12,,,placed WNS +0.59; global route stopped on 12 overflowing gcell edges
+matcher_e2_flag,2957f0c,global route,1.17,,,3,,,placed WNS +1.11; global route stopped on 3 overflowing gcell edges
+matcher_x1_names_scratch,2957f0c,final,1.17,0.00,0.06,1,0,748220,overflow check switched off in a scratch copy to time the routed design; worst at the vertex input registers
+matcher_base,226d825,final,0.78,0.00,0.07,2,0,722336,placed WNS +0.49 (merge); routed worst u_peaklist.list_peaks
+matcher_x1_names,226d825,final,1.14,0.00,0.06,1,0,743900,placed WNS +0.68 (greedy to rec_data)
+matcher_b1,226d825,final,1.17,0.00,0.06,1,0,748255,select flop with lane sort and record stages and the vertex matrix; placed WNS +1.12
+matcher_b1_split,226d825,final,1.13,0.00,0.06,1,0,746858,b1 without the load branch on the candidate data; placed WNS +1.14
+matcher_b1_final,226d825,final,1.17,0.00,0.05,10,0,746047,committed matcher text; placed WNS +1.06 (u_peaklist); matcher worst placed +1.10
+matcher_base,764b84a,final,0.79,0.00,0.10,1,0,725167,placed clk_core worst +0.25 (merge); placed async recovery -0.13 in u_ingress_b
+matcher_pipelined,a5a6b23,final,1.14,0.00,0.09,1,0,753332,placed WNS +1.13 (bank read); routed worst at the vertex input registers
