@@ -67,11 +67,11 @@ The pipeline of one crossing, in slot cycles, is:
    * - about 525
      - Matcher loads the list, ``vtx_ready`` rises
    * - about 545
-     - Last vertex beat of 16 taken, distances and candidates settled
-   * - about 562
-     - Last of up to 16 records sent
+     - Last vertex beat of 16 taken, distances and candidates settled three cycles later
+   * - about 560
+     - Last of up to 12 records sent
 
-The last record leaves about 562 cycles after the first hit, or about 578 when the previous crossing's
+The last record leaves about 560 cycles after the first hit, or about 576 when the previous crossing's
 records delay the hand-over, against the limit of 640. A crossing enters every 256 cycles whatever
 ``NPEAK`` is.
 
@@ -140,16 +140,21 @@ Matcher
 ~~~~~~~
 
 ``vtx_*`` are registered at the north edge with no logic in front of the first flip-flop, and
-``vtx_ready`` comes from a flip-flop. A hold register keeps up to two beats that belong to a newer crossing, since the beat behind the one that
-ends a frame early is already taken when ``vtx_ready`` falls.
-Each taken beat gives 4 x ``NPEAK`` distances in one stage, and each peak merges its four new distances
-into its two kept candidates in the next.
+``vtx_ready`` comes from a flip-flop. A hold register keeps up to two beats that belong to a newer
+crossing, since the beat behind the one that ends a frame early is already taken when ``vtx_ready``
+falls. The choice between the edge registers and a held beat is itself registered.
+
+A taken beat goes through three stages: 4 x ``NPEAK`` distances, then the best two of the beat's four
+lanes for each peak, then the merge of those two into the peak's two kept candidates.
 
 The greedy step is the second one-cycle loop. Each peak's head is its first free candidate, so the
 minimum over all candidates is the minimum over the ``NPEAK`` heads. The heads are compared all against
-all (distance, then rank), which gives a one-hot winner. The exclusion update advances every other
-head that names the winner's vertex and kills every second candidate that names it. A tree over
-2 x ``NPEAK`` distances would take about 8.5 ns at the slow corner and is not used.
+all (distance, then rank), which gives a one-hot winner. The heads' vertices are compared with each
+other in the same cycle, so the winner's row of that matrix marks every other head that names the
+winner's vertex, and those heads advance at once. A second candidate that names the winner's vertex
+is dropped one cycle later, from the record stage, which is in time because a peak's two candidates
+never name the same vertex. The winner is registered and its record formed in the next cycle. A tree
+over 2 x ``NPEAK`` distances would take about 8.5 ns at the slow corner and is not used.
 
 Register port
 ~~~~~~~~~~~~~
