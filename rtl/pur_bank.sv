@@ -137,7 +137,6 @@ module pur_bank (
       ro_count <= '0;
       ro_copy <= 1'b0;
     end else if (swap) begin
-      sweep <= 1'b0;
       ro_active <= 1'b1;
       ro_count <= '0;
       ro_copy <= swap_copy;
