@@ -72,7 +72,8 @@ module pur_ingress #(
 
   // ==== PINS ====
 
-  // No reset here, so that the sof of the first cycle after reset reaches the slot controller.
+  // The two pin stages have no reset. They match the two flops of the reset synchronizer, so the sof of
+  // the first cycle after reset reaches the slot controller and nothing sampled in reset is judged.
   always_ff @(posedge clk) begin
     edge_sof <= hit_sof;
     edge_eof <= hit_eof;

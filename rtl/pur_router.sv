@@ -25,6 +25,7 @@ module pur_router (
 
   localparam int PAIRS = 4;
   localparam int BANKS = 4;
+  localparam int LANES = 4;
 
   // Merge of the group at the binner's output
   logic [PAIRS-1:0]      binned;
@@ -36,7 +37,7 @@ module pur_router (
   logic [PAIRS-1:0][2:0] weight;
   logic [2:0]            rank_seen;
   logic [1:0]            last_rank;
-  logic [PAIRS-1:0][2:0] written;
+  logic [PAIRS-1:0][2:0] settled;
   logic [2:0]            outside;
 
   // Group held for issue
@@ -47,7 +48,7 @@ module pur_router (
   logic [PAIRS-1:0][1:0] group_rank;
   logic [PAIRS-1:0][11:0] group_increment;
   logic [1:0]            group_last_rank;
-  logic [PAIRS-1:0][2:0] group_accounted;  // pairs settled in each issue cycle of the group
+  logic [PAIRS-1:0][2:0] group_settled;  // pairs settled in each issue cycle of the group
   logic [2:0]            group_outside;
 
   logic                  issue;
@@ -93,7 +94,7 @@ module pur_router (
         if (same[r][p]) begin
           weight[p] = weight[p] + 3'd1;
         end
-        for (int lane = 0; lane < 4; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           if (same[r][p] && pair_t[6*r +: 2] == lane[1:0]) begin
             increment[p][3*lane +: 3] = increment[p][3*lane +: 3] + 3'd1;
           end
@@ -126,10 +127,10 @@ module pur_router (
       end
     end
     for (int m = 0; m < PAIRS; m++) begin
-      written[m] = (m == 0) ? outside : 3'd0;
+      settled[m] = (m == 0) ? outside : 3'd0;
       for (int p = 0; p < PAIRS; p++) begin
         if (leader[p] && rank[p] == m[1:0]) begin
-          written[m] = written[m] + weight[p];
+          settled[m] = settled[m] + weight[p];
         end
       end
     end
@@ -148,7 +149,7 @@ module pur_router (
     group_rank <= rank;
     group_increment <= increment;
     group_last_rank <= last_rank;
-    group_accounted <= written;
+    group_settled <= settled;
     group_outside <= outside;
     for (int p = 0; p < PAIRS; p++) begin
       group_bank[p] <= pair_t[6*p+2 +: 2];
@@ -200,7 +201,7 @@ module pur_router (
       if (fill_start) begin
         fill_accounted <= '0;
       end else if (issue) begin
-        fill_accounted <= fill_accounted + {6'd0, group_accounted[step]};
+        fill_accounted <= fill_accounted + {6'd0, group_settled[step]};
       end
       cnt_pairs_out_of_window <= (issue && step == 2'd0) ? group_outside : 3'd0;
     end
