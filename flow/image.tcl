@@ -4,5 +4,5 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(IN_DEF)
 
-# Cells and macros only: the supply grid would hide the placement.
+# Supply nets hidden: the grid would cover the cells and wires below.
 save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
