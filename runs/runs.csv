@@ -26,3 +26,22 @@ matcher_b1_split,226d825,final,1.13,0.00,0.06,1,0,746858,b1 without the load bra
 matcher_b1_final,226d825,final,1.17,0.00,0.05,10,0,746047,committed matcher text; placed WNS +1.06 (u_peaklist); matcher worst placed +1.10
 matcher_base,764b84a,final,0.79,0.00,0.10,1,0,725167,placed clk_core worst +0.25 (merge); placed async recovery -0.13 in u_ingress_b
 matcher_pipelined,a5a6b23,final,1.14,0.00,0.09,1,0,753332,placed WNS +1.13 (bank read); routed worst at the vertex input registers
+cts_regions_kept,2c5f505,clock tree,0.59,0.00,0.005,,,,trial on the placement of 63bfc2c; regions kept; hold repair out of room at 68 buffers
+cts_regions_ended,2c5f505,clock tree,0.98,0.00,0.10,,,,trial; regions ended before the tree; 254 hold buffers; 2023 tie cells split
+cts_macros_on_tree,2c5f505,clock tree,0.90,0.00,0.10,,,,trial; macro clocks 0.45 ns ahead of the bank registers; 297 hold buffers; macro read +1.37
+cts_macros_hung,2c5f505,clock tree,0.83,0.00,0.10,,,,trial; macro clocks hung on the register tree; 711 hold buffers; macro read +0.83
+route_rails,f072969,detailed route,,,,,146,,Metal1 rails ended on the east stacks' obstruction; 0 once the rows stop short
+grt_start,000c372,global route,,,,35,,,gcell edges over the adjusted capacity; via stacks as wide as the TopMetal1 stripes
+grt_vias4,000c372,global route,,,,10,,,via stacks 4 cuts wide
+grt_placer,000c372,global route,,,,6,,,placement sees the layer adjustments
+grt_vias2,000c372,global route,,,,4,,,via stacks 2 cuts wide
+grt_join,000c372,global route,,,,2,,,matcher join held to 30% cell density
+grt_alike,2957f0c,global route,0.95,0.00,0.10,0,,726301,every net routed alike; by timing WNS +0.67 and 38 edges over
+signoff_timing1,226d825,sign-off,1.09,,-0.88,1,0,749210,timing and layout only; shift hold across the clock crossings; 91 ports without a buffer
+signoff_timing2,092103c,sign-off,0.77,,0.08,1,0,754220,timing and layout only; all pass; worst setup in the peak list merge
+signoff_full1,a506660,sign-off,0.94,,0.064,1,2,747890,whole run; NW.b1 under the south stacks; rtl on RTL edited during the run; no record row
+flow_cts,0692575,clock tree,1.08,0.00,0.100,,,742690,237 hold buffers (2789 um2); port registers within 0.10 ns of the mean
+flow_global_route,0692575,global route,0.87,0.00,0.150,1,,749714,1 edge over the adjusted capacity with free tracks; 673 hold buffers (6875 um2)
+flow_route,0692575,detailed route,,,,,0,,0 antenna violations; 44 nets bridged by the router
+flow_final,0692575,final,1.15,0.00,0.088,,0,749714,nominal extraction; both modes and corners
+signoff_full2,0692575,sign-off,0.95,,0.077,1,0,749714,SIGNOFF PASS; 29 checks; worst setup u_peaklist merge; drop 0.14%
