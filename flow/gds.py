@@ -1,4 +1,3 @@
-# Streams the final DEF to GDS with KLayout, each cell and macro taken from the kit's own layout.
 import pya
 
 lef_files = lef.split()
