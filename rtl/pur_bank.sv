@@ -213,9 +213,12 @@ module pur_bank (
 
   // ==== CHECKS ====
 
-  assert property (@(posedge clk) !(fill_read[0] && ro_read && !ro_copy));
-  assert property (@(posedge clk) !(fill_read[1] && ro_read && ro_copy));
-  assert property (@(posedge clk) !(fill_write[0] && clear_enable[0]));
-  assert property (@(posedge clk) !(fill_write[1] && clear_enable[1]));
+  // The case equality lets the unknown state before reset pass in a four-state simulation.
+  always_ff @(posedge clk) begin
+    assert ((fill_read[0] && ro_read && !ro_copy) !== 1'b1);
+    assert ((fill_read[1] && ro_read && ro_copy) !== 1'b1);
+    assert ((fill_write[0] && clear_enable[0]) !== 1'b1);
+    assert ((fill_write[1] && clear_enable[1]) !== 1'b1);
+  end
 
 endmodule
