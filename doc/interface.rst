@@ -150,9 +150,12 @@ opening frame. The rules for every other ``sof``, judged at the cycle in which i
      - Outcome
    * - No slot running and no sweep
      - Opens a slot at once
-   * - Slot cycle 0 to 7 of the opening ``sof``, from the other arm, same ``xid``
+   * - Slot cycle 0 to 7, the other arm's first ``sof`` of the crossing, same ``xid``
      - Joins the crossing
-   * - Slot cycle 0 to 7, other arm, different ``xid``, or the opening arm again
+   * - Slot cycle 0 to 7, the other arm's first ``sof`` of the crossing, different ``xid``
+     - Discarded and counted in ``FRAMES_DISCARDED``. The window closes at once and the arm is missing
+       from the crossing
+   * - Slot cycle 0 to 7, any later ``sof`` of either arm
      - Discarded and counted in ``FRAMES_DISCARDED``
    * - Slot cycle 8 to 248
      - Discarded and counted in ``FRAMES_DISCARDED``
@@ -161,14 +164,16 @@ opening frame. The rules for every other ``sof``, judged at the cycle in which i
    * - Slot cycle 256 or later
      - The slot has ended. Opens a slot at once
 
-For a held ``sof`` the other arm's window of 7 cycles counts from the held ``sof``, not from the slot
-boundary. The other arm's ``sof`` is accepted if it is sampled within 7 cycles after the held one (in
-the old slot's last cycles or in the new slot), has the same ``xid``, and has not been judged
-already. A second held ``sof`` of the same arm, or one with a different ``xid``, is discarded and
-counted. This keeps a fixed skew between the arms from shutting one arm out after a single lost frame.
+When both arms' ``sof`` are sampled in the cycle that opens a slot, arm A's frame opens it and arm B's
+is judged as the other arm's first ``sof`` at slot cycle 0.
 
-If the other arm's window closes without an accepted frame, or the accepted frame turns out to be
-malformed, the crossing proceeds with that arm empty and the arm's framing-error counter adds one (a
+For a held ``sof`` the other arm's window counts from the held ``sof``, not from the slot boundary. The
+other arm's first ``sof`` sampled 0 to 7 cycles after the held one, in the old slot's last cycles or in
+the new slot, is judged by the same rules. Every later ``sof`` is discarded and counted. This keeps a
+fixed skew between the arms from shutting one arm out after a single lost frame.
+
+If the other arm's window closes without an accepted frame (no ``sof`` or a different ``xid``), or an
+accepted frame turns out to be malformed, the crossing proceeds with that arm empty and the arm's framing-error counter adds one (a
 malformed frame is counted once, not twice). The record flag ``arm_missing`` is then set on every
 record of the crossing.
 
