@@ -204,8 +204,16 @@ The outline is 3:2 and is fixed at RTL freeze from 52% utilization::
 
    core area = (synthesized cell area with scan + 8 x 96,268 um2 of macros) / 0.52
 
-For the trial netlist we take the planned 640,000 um2 of cells, which gives a core of about
-2,030 x 1,340 um and a die of 2,070 x 1,380 um with the core 20 um inside.
+The trial placement used the planned 640,000 um2 of cells, a die of 2,070 x 1,380 um. At RTL freeze the
+synthesized netlist, with every flip-flop counted as the scan flip-flop that replaces it, has
+682,282 um2 of cells, and the macros 770,133 um2::
+
+   core area = (682,282 + 770,133) / 0.52 = 2,793,106 um2
+
+With the core 20 um inside a 3:2 die, ``(1.5 h - 40)(h - 40) = 2,793,106`` gives ``h`` = 1,398 um. We
+take a die of 2,100 x 1,400 um (2.94 mm2). Rows of 3.78 um and sites of 0.48 um leave a core of
+2,059.68 x 1,357.02 um (2,795,028 um2), so the frozen netlist fills it to 51.96%. Taps, the clock tree
+and repair come on top of that.
 
 * Each bank takes a corner of the core (bank 0 north-west, 1 north-east, 2 south-west, 3 south-east).
   Its two macros are stacked with their pin edges facing an 80 um channel (copy 0 in R0 above, copy 1

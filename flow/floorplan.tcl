@@ -1,8 +1,8 @@
 source [file dirname [info script]]/load.tcl
 
 # OUTLINE AND ROWS
-set die_width 2070
-set die_height 1380
+set die_width 2100
+set die_height 1400
 set core_margin 20
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
