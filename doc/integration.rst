@@ -96,8 +96,10 @@ Power
 The block's supply pins are the TopMetal1 vertical stripes over the whole core. TopMetal2 belongs to
 the chip. The chip feeds ``VDD`` and ``VSS`` through its TopMetal2 straps at the crossings with the
 block's TopMetal1 stripes. The static IR-drop limit of 3% per rail is shared between the chip's grid
-and the block's. The block's share and the strap pitch that it was analysed with are given with the
-power-grid results in the run records.
+and the block's, because their drops add. We give the block 1% and leave 2% to the chip. The block was
+analysed with the chip's TopMetal2 straps every 75.6 um on each net, fed at every crossing with a
+TopMetal1 stripe, and its own drop is given in the run records. A chip grid with a wider strap pitch
+must be analysed again with the block's current map.
 
 Physical
 --------
@@ -105,5 +107,5 @@ Physical
 * The outline is a 3:2 rectangle, fixed at RTL freeze.
 * Signals route on Metal1 to Metal5 inside the block. The chip may route over the block on TopMetal2
   only.
-* Pins are on Metal3 (north and south edges) and Metal2 (west and east edges), placed within the spines
-  of the floorplan.
+* Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges, placed
+  within the spines of the floorplan.
