@@ -119,16 +119,24 @@ $(STAMPS)/global_route.sum: $(RESULTS)/8_cts.odb flow/load.tcl flow/reports.tcl 
 $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 	$(call run_layout,global_route,IN_DB=$(RESULTS)/8_cts.odb $(TREE_ENV))
 
-$(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb flow/load.tcl flow/route.tcl
+# The route stage reads its DEF back in the open tool, as sign-off does, and reroutes every net that
+# extraction finds open.
+OPEN_NETS_CHECK = $(OPENROAD) flow/open_nets.tcl
+
+$(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb flow/load.tcl flow/route.tcl flow/open_nets.tcl
 $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
-	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb $(TREE_ENV))
+	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(TREE_ENV))
 
 # FINAL VIEWS
 # Fill, then the DEF, netlist, SDC and SPEF of the routed design, and its GDS from the kit's own cell and
 # macro layouts.
-$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl $(SDC) constraints/shift.sdc
+# No DEF with a net that extraction finds open is handed on.
+$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl flow/open_nets.tcl $(SDC) \
+    constraints/shift.sdc
 $(FINAL)/$(TOP).def: $(STAMPS)/final.sum
 	$(call run_layout,final,IN_DB=$(RESULTS)/10_route.odb WRITE_DEF=1 $(TREE_ENV))
+	DEF=$@ OPEN_NETS=$(REPORTS)/final_open_nets.txt $(OPEN_NETS_CHECK) > $(LOGS)/final_open_nets.log 2>&1 \
+	    || { tail -25 $(LOGS)/final_open_nets.log; exit 1; }
 
 KLAYOUT = klayout -zz
 $(STAMPS)/gds.sum: $(FINAL)/$(TOP).def flow/gds.py
