@@ -45,3 +45,9 @@ flow_global_route,0692575,global route,0.87,0.00,0.150,1,,749714,1 edge over the
 flow_route,0692575,detailed route,,,,,0,,0 antenna violations; 44 nets bridged by the router
 flow_final,0692575,final,1.15,0.00,0.088,,0,749714,nominal extraction; both modes and corners
 signoff_full2,0692575,sign-off,0.95,,0.077,1,0,749714,SIGNOFF PASS; 29 checks; worst setup u_peaklist merge; drop 0.14%
+flow_cts_freeze,64b5483,clock tree,0.54,0.00,0.100,,,742387,outline 2100 x 1400 um; 297 hold buffers (3487 um2)
+flow_global_route_freeze,64b5483,global route,1.03,0.00,0.150,2,,749249,2 edges over the adjusted capacity with free tracks; 696 hold buffers (7492 um2)
+flow_route_freeze,64b5483,detailed route,,,,,0,,0 antenna violations; 55 nets bridged by the router; 1 net open to extraction (net5862) rerouted from Metal3 and none left
+flow_final_freeze,64b5483,final,1.05,0.00,0.073,,0,749249,nominal extraction; both modes and corners; 0 nets open to extraction in the final DEF
+signoff_freeze1,f4efe6c,sign-off,0.92,,0.058,2,0,749249,SIGNOFF FAIL; parasitics: net5862 partial at every corner; record: die and core area of the trial outline
+signoff_freeze2,64b5483,sign-off,0.92,,0.058,2,0,749249,SIGNOFF PASS; 29 checks; recorded; worst setup u_peaklist list_peaks; drop 0.15%
