@@ -6,38 +6,53 @@ finds the 3x3 peaks of the histogram, keeps the highest `NPEAK` = 12 of them and
 central tracker's vertices by greedy exclusive matching. It is one flat IHP SG13G2 block, clocked at
 137.5 MHz, that takes a new crossing every 256 cycles.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-*Placed design at commit `edfc053` (`make image`): the four banks' SRAM stacks in the corners with
-their logic in the channels, the matcher in the north arm, the peak units at the centre.*
+*Routed design at the final outline, from `make image` at commit `64b5483`: the four banks' SRAM stacks
+in the corners with their logic in the channels, the matcher in the north arm, the peak units at the
+centre.*
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow through detailed placement are complete
-at full size. Clock tree, routing, GDS and the whole sign-off are not done yet, so the design is
-**not signed off**. The RTL is not frozen, and the outline of 2,070 x 1,380 um is a trial one.
+The baseline is **signed off**: `signoff run signoff/dundee_pur.toml` gave `SIGNOFF PASS` (29 checks,
+both modes, slow, typical and fast corners) on the flow, RTL and bench of commit `64b5483`, built by
+`make signoff`, and the project's own checks passed in the same run
+(`runs/freeze_signoff.rst`, excerpt in `runs/signoff_excerpt.txt`). The kit's extra DRC rules and
+density were not run, and the SRAM macros are black boxes in DRC and LVS.
+
+The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of
+2,059.68 x 1,357.02 um (2,795,028 um2), fixed from 52% utilization as `doc/plan.rst` derives.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one crossing per 256 cycles | 256 cycles | bench `test=workload`, `2b47216` |
-| Latency, first hit to last record | 640 cycles | 558 cycles | bench `test=workload`, `2b47216` |
-| Cell count | about 32,000 | 34,165 (`NPEAK` = 12) | `runs/first_synthesis.rst`, `edfc053` |
-| Setup at slow corner, `func`, OCV, 220 ps uncertainty | 0 ns (0.36 ns margin for the kit update) | +0.48 ns after placement, ideal clocks | `runs/trial_placement.rst`, `edfc053` |
-| Hold at slow and fast corners | 0 ns | -0.28 ns before hold repair | `runs/trial_placement.rst`, `edfc053` |
-| Register-clock uncertainty 0.75 ns, hold 50 ps | in the constraints | early sign-off passes | `make early`, `edfc053` |
-| Port budgets (hits 3.3 ns, vertices 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | vertex inputs +1.93 ns, `vtx_ready` +1.83 ns after placement | `runs/trial_placement.rst`, `edfc053` |
+| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `64b5483` |
+| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `64b5483` |
+| Cell count | about 32,000 | 34,466 (`NPEAK` = 12) | sign-off size, `64b5483`; `runs/first_synthesis.rst` |
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.924 ns | sign-off slack, `64b5483` |
+| Setup in `shift` | 0 ns | +18.77 ns | sign-off slack, `64b5483` |
+| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.140 ns slow, +0.058 ns fast | sign-off slack, `64b5483` |
+| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `64b5483` |
+| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.11 ns of the mean clock | sign-off slack and clocks, `64b5483` |
+| Static IR drop | 3% per rail (1% for the block) | 0.145% | sign-off ir, `64b5483` |
+| Utilization at freeze | 52% | 51.96% | `make check-targets`, `64b5483` |
 | Region utilization before the tree | 60% | 57.5% at most (centre) | `runs/trial_placement.rst`, `edfc053` |
-| Static IR drop | 3% per rail | not run | open |
-| DRC and LVS | clean | not run | open |
-| Outline 3:2 from 52% utilization | at RTL freeze | trial outline | open |
+| DRC, LVS, antennas | clean | 0, clean, 0 | sign-off drc, lvs, antenna, `64b5483` |
+| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact | `make scan-sim`, `64b5483` |
+| No control output unknown after reset | pass | pass | `make xprop-sim`, `64b5483` |
+| Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants | sign-off, `64b5483` |
 | After the kit update: banned cells, placement kept | 0, 90% | not run | open |
 
-Closed: specification, RTL at full size with `NPEAK` set from the first synthesis, self-checking bench
-(12 runs, every review finding), coverage and mutants, placement with scan chains, early sign-off in
-both modes, equivalence of the placed netlist with the RTL.
+Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
+self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
+power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline.
 
-Open: clock tree, routing, GDS, whole sign-off, IR drop, RTL freeze and final outline, and the kit
-update's ECO.
+Open: the kit update and its ECO, and the hand-off views (LEF, Liberty) of the baseline. What the
+sign-off did not check is listed in `runs/freeze_signoff.rst`.
+
+Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
+seen at the pins and is not checked; a few mutants survive that were shown not to change any output
+(`runs/mutants.rst`); and the RTL bench run from an all-ones start state (not one of
+sign-off's starts) trips the bank's assertions before reset.
 
 ## Layout of the repository
 
@@ -48,7 +63,7 @@ update's ECO.
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout stages (floorplan, scan, grid, placement) |
+| `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS) |
 | `scripts/` | project checks beside sign-off |
 | `signoff/` | sign-off configuration and limits |
 | `tools/` | tool commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
@@ -65,7 +80,10 @@ synthesis and the flow through placement, the floorplan and scan check, the earl
 design in both modes, and the equivalence of the placed netlist with the RTL. It takes about 4 minutes
 on 8 threads.
 
-Single steps: `make synth`, `make floorplan`, `make place`, `make early`, `make eqcheck`,
+`make signoff` rebuilds the design to GDS (`make gds`), runs the whole sign-off into
+`build/signoff/full` and then the project's own checks (`make check-targets scan-sim xprop-sim`); it
+takes about 9 minutes on 8 threads. Single steps: `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make final`, `make gds`, `make early`, `make eqcheck`,
 `make check-floorplan`, `make image`. A stage reruns when the content of its inputs changes. The test
 cases are regenerated with `python3 -m model.gen_cases`.
 
