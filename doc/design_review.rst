@@ -24,7 +24,7 @@ plusargs.
      - high
      - Every bank access carries its copy tag from issue. The readout starts at the swap. The fill's
        first access comes 20 cycles after the swap.
-     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)
+     - ``test=row63`` (20 crossings back to back, peaks at z = 63 and in row 0 after a tall row 63)
    * - R2
      - All 256 pairs to one bank at different words. Only the router queue was dropped and counted, and
        the stalled pair generator ran on into the next crossing's hits.
@@ -45,7 +45,7 @@ plusargs.
      - high
      - The crossing's holding registers have no reset. The front end drops its request level as soon
        as it sees the acknowledge. The interface note states each reset's outcome.
-     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset)
+     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset, a core reset in a readout)
    * - R5
      - The greedy step as a tree over 2 x 16 distances takes about 8.5 ns at the slow corner.
      - high
@@ -78,19 +78,19 @@ plusargs.
      - medium
      - The intake window and the source's obligation of 40 beats are stated. The bench's vertex source
        is a FIFO of that depth.
-     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)0
+     - ``test=workload`` (64 vertices a crossing, offered at the slot start to a source that holds 48 beats), ``test=vertex``
    * - R11
      - A registered ``vtx_ready`` admits one beat after ``vtx_last``, and the newer-xid rule closed every
        crossing of a steady stream unmatched.
      - medium
      - A newer beat after the frame's last beat is held without error.
-     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)1
+     - ``test=workload`` (frames back to back, each offered while the previous crossing is matched), ``test=vertex`` (crossings 7 and 8 behind a late frame)
    * - R12
      - Row 63 can only be judged when row 0 of the next histogram arrives, so after a gap the last
        record came about 700 cycles after the first hit.
      - medium
      - End-of-histogram marker with the last word. Row 63 is judged against zeros.
-     - ``test=row63`` (16 single-beat crossings back to back, peaks at z = 63, t = 48 to 63)2
+     - ``test=row63`` (isolated crossings with peaks in row 63 after gaps of 900 and 1,300 cycles, latency checked)
    * - S1
      - Arm B runs 5 cycles behind arm A and one arm A frame is lost. B's ``sof`` opens every later slot
        and A's ``sof`` always falls inside it, so every later crossing loses arm A.
