@@ -109,3 +109,12 @@ Not checked
 * Glitch power, because the workload's activity comes from a run without cell delays.
 * The open-net check reads the DEF at the nominal extraction corner only. Joints do not depend on the
   corner, and sign-off found no open net at any of its three corners.
+
+Rebuild on another machine
+--------------------------
+
+``make signoff`` was run again from an empty build folder on a newly installed machine, at ``cabf38c``,
+whose bench has the added row 63 and reset cases and the check of the first acknowledge after a
+register-clock reset. It gave ``SIGNOFF PASS`` with 30 checks and the same figures as the recorded run
+(setup +0.924 ns, hold +0.058 ns, drop 0.145%, 49.36 mW, 34,466 logic cells). The scan shift, four-state
+and target checks passed in the same run.

@@ -51,3 +51,4 @@ flow_route_freeze,64b5483,detailed route,,,,,0,,0 antenna violations; 55 nets br
 flow_final_freeze,64b5483,final,1.05,0.00,0.073,,0,749249,nominal extraction; both modes and corners; 0 nets open to extraction in the final DEF
 signoff_freeze1,f4efe6c,sign-off,0.92,,0.058,2,0,749249,SIGNOFF FAIL; parasitics: net5862 partial at every corner; record: die and core area of the trial outline
 signoff_freeze2,64b5483,sign-off,0.92,,0.058,2,0,749249,SIGNOFF PASS; 29 checks; recorded; worst setup u_peaklist list_peaks; drop 0.15%
+signoff_rebuild,cabf38c,sign-off,0.92,,0.058,2,0,749249,SIGNOFF PASS; 30 checks; make signoff from an empty build folder on another machine; same figures as signoff_freeze2

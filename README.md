@@ -17,7 +17,9 @@ centre.*
 The baseline is **signed off**: `signoff run signoff/dundee_pur.toml` gave `SIGNOFF PASS` (29 checks,
 both modes, slow, typical and fast corners) on the flow, RTL and bench of commit `64b5483`, built by
 `make signoff`, and the project's own checks passed in the same run
-(`runs/freeze_signoff.rst`, excerpt in `runs/signoff_excerpt.txt`). The kit's extra DRC rules and
+(`runs/freeze_signoff.rst`, excerpt in `runs/signoff_excerpt.txt`). `make signoff` from an empty
+build folder on another machine, at commit `cabf38c` with the bench's later cases, gave `SIGNOFF PASS`
+(30 checks) and the same figures, and the project's own checks passed. The kit's extra DRC rules and
 density were not run, and the SRAM macros are black boxes in DRC and LVS.
 
 The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of
@@ -39,7 +41,7 @@ The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,00
 | DRC, LVS, antennas | clean | 0, clean, 0 | sign-off drc, lvs, antenna, `64b5483` |
 | Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact | `make scan-sim`, `64b5483` |
 | No control output unknown after reset | pass | pass | `make xprop-sim`, `64b5483` |
-| Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants | sign-off, `64b5483` |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `cabf38c`; `runs/mutants.rst` |
 | After the kit update: banned cells, placement kept | 0, 90% | not run | open |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
