@@ -144,6 +144,32 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds.sum
 	$(KLAYOUT) -rd def_file=$(FINAL)/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
 	    -rd lef="$(LEFS)" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The routed design's GDS, netlist, SPEF and SDC, its abstract LEF and a Liberty model for each corner,
+# each model written in a session of its own.
+VIEWS := $(BUILD)/views
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+VIEW_CORNERS := slow typ fast
+slow_LIBS := $(SLOW_LIBS)
+typ_LIBS := $(TYP_LIBS)
+fast_LIBS := $(FAST_LIBS)
+.PHONY: views
+
+$(STAMPS)/views.sum: $(FINAL)/$(TOP).def flow/views.tcl $(SDC)
+$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views.sum
+	@mkdir -p $(@D)
+	VIEW_LIBS="$($*_LIBS)" CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(VIEWS)/$(TOP).lef) \
+	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
+
+views: $(FINAL)/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) $(VIEWS)/$(TOP).lef
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(VIEWS)/
+	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+	TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)" \
+	    $(OPENROAD) scripts/check_views.tcl
+
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def

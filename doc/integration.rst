@@ -109,3 +109,32 @@ Physical
   only.
 * Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges, placed
   within the spines of the floorplan.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``build/dundee_pur/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``dundee_pur.gds``, merged with the kit's cell and SRAM layouts
+   * - Abstract
+     - ``dundee_pur.lef``, pins and obstructions on Metal1 to TopMetal1
+   * - Timing models
+     - ``dundee_pur_slow.lib``, ``dundee_pur_typ.lib`` and ``dundee_pur_fast.lib``
+   * - Netlist
+     - ``dundee_pur.v``, with scan and the clock trees
+   * - Parasitics
+     - ``dundee_pur.spef``, nominal extraction
+   * - Constraints
+     - ``dundee_pur_func.sdc`` and ``dundee_pur_shift.sdc``
+
+Each timing model is written in a session that loads only its own corner's libraries, with routed
+parasitics and propagated clocks, so the clock insertion delay is part of every arc. The models leave
+out the block's input driver and derates, because the top applies its own. The chip's timing at the
+block's ports is expected to be checked against these models, and against flat timing with the SPEF
+where margins are small.

@@ -48,8 +48,11 @@ Closed: specification and review table, RTL at full size with `NPEAK` set from t
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
 power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline.
 
-Open: the kit update and its ECO, and the hand-off views (LEF, Liberty) of the baseline. What the
-sign-off did not check is listed in `runs/freeze_signoff.rst`.
+The hand-off views of the baseline are built by `make views`; their timing models were not compared
+with flat timing at a top.
+
+Open: the kit update and its ECO. What the sign-off did not check is listed in
+`runs/freeze_signoff.rst`.
 
 Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
 seen at the pins and is not checked; a few mutants survive that were shown not to change any output
@@ -88,6 +91,10 @@ takes about 9 minutes on 8 threads. Single steps: `make synth`, `make floorplan`
 `make cts`, `make route`, `make final`, `make gds`, `make early`, `make eqcheck`,
 `make check-floorplan`, `make image`. A stage reruns when the content of its inputs changes. The test
 cases are regenerated with `python3 -m model.gen_cases`.
+
+`make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS, LEF,
+a Liberty model for each of the slow, typical and fast corners, netlist, SPEF and both SDC files) and
+checks that every model holds every pin of the LEF (`doc/integration.rst`, `runs/views.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
 open tools OpenROAD, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
