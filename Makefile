@@ -235,11 +235,19 @@ check-targets:
 	CLOCK_DB=$(CLOCK_DB) $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
 	exit $$status
 
+# The stricter antenna deck on the GDS; it takes about ten minutes. ANTENNA_GDS and ANTENNA_TOP can name
+# a layout with a fault put in (tests/faults/antenna_fault.py writes one).
+ANTENNA_GDS ?= $(FINAL)/$(TOP).gds
+ANTENNA_TOP ?= $(TOP)
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_GDS)
+	sh scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP) $(VERIFY)/antenna
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS and the whole sign-off run, then the project's own checks. More
 # checks join by name in PROJECT_CHECKS. Both parts run, and either failing fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict
 project-checks: $(PROJECT_CHECKS)
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The

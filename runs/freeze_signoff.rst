@@ -104,8 +104,7 @@ Not checked
 * The kit's extra DRC rules, which sign-off leaves out for a design of over 10,000 cells, and metal
   and active density.
 * The inside of the SRAM macros, which DRC and LVS read as black boxes.
-* The stricter antenna deck of the sign-off notes on closing (ihp-sg13g2), and current density on the
-  supply nets.
+* Current density on the supply nets.
 * Glitch power, because the workload's activity comes from a run without cell delays.
 * The open-net check reads the DEF at the nominal extraction corner only. Joints do not depend on the
   corner, and sign-off found no open net at any of its three corners.
@@ -118,3 +117,13 @@ whose bench has the added row 63 and reset cases and the check of the first ackn
 register-clock reset. It gave ``SIGNOFF PASS`` with 30 checks and the same figures as the recorded run
 (setup +0.924 ns, hold +0.058 ns, drop 0.145%, 49.36 mW, 34,466 logic cells). The scan shift, four-state
 and target checks passed in the same run.
+
+Stricter antenna deck
+---------------------
+
+Sign-off's antenna check reads the router's wires, and the kit's antenna deck counts any diffusion on a
+net as a diode, so a gate whose driver is joined only by a higher metal passes both. ``make
+antenna-strict`` runs a copy of the kit's deck, made at run time, that counts no diode. On the GDS of
+``cabf38c`` it found no marker in about ten minutes. On a layout with one inverter whose input carries
+500 um of Metal1 (``tests/faults/antenna_fault.py``) it gave 14 markers, from ``Ant.b_Metal1`` to
+``Ant.b_TopMetal2``, and failed. The check is now one of the project checks of ``make signoff``.

@@ -38,7 +38,7 @@ The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,00
 | Static IR drop | 3% per rail (1% for the block) | 0.145% | sign-off ir, `64b5483` |
 | Utilization at freeze | 52% | 51.96% | `make check-targets`, `64b5483` |
 | Region utilization before the tree | 60% | 57.5% at most (centre) | `runs/trial_placement.rst`, `edfc053` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | sign-off drc, lvs, antenna, `64b5483` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | sign-off drc, lvs, antenna, `64b5483`; `make antenna-strict`, `cabf38c` |
 | Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact | `make scan-sim`, `64b5483` |
 | No control output unknown after reset | pass | pass | `make xprop-sim`, `64b5483` |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `cabf38c`; `runs/mutants.rst` |
@@ -86,8 +86,8 @@ design in both modes, and the equivalence of the placed netlist with the RTL. It
 on 8 threads.
 
 `make signoff` rebuilds the design to GDS (`make gds`), runs the whole sign-off into
-`build/signoff/full` and then the project's own checks (`make check-targets scan-sim xprop-sim`); it
-takes about 9 minutes on 8 threads. Single steps: `make synth`, `make floorplan`, `make place`,
+`build/signoff/full` and then the project's own checks (`make check-targets scan-sim xprop-sim antenna-strict`);
+it takes about 20 minutes on 8 threads, half of it in the stricter antenna deck. Single steps: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make gds`, `make early`, `make eqcheck`,
 `make check-floorplan`, `make image`. A stage reruns when the content of its inputs changes. The test
 cases are regenerated with `python3 -m model.gen_cases`.
