@@ -144,6 +144,58 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds.sum
 	$(KLAYOUT) -rd def_file=$(FINAL)/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
 	    -rd lef="$(LEFS)" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 
+# KIT UPDATE AND ECO
+# The updated kit is derived from the installed one at build time. The ECO starts from the baseline's
+# routed database and writes its own layout, final views and GDS under build/dundee_pur_eco.
+KIT_ECO := build/kit_eco
+ECO := build/dundee_pur_eco
+ECO_SLOW_LIBS := $(KIT_ECO)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)
+ECO_FAST_LIBS := $(KIT_ECO)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+ECO_LEFS := $(KIT_ECO)/lef/sg13g2_tech.lef $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+ECO_ENV = RESULTS=$(ECO)/layout REPORTS=$(ECO)/reports FINAL=$(ECO)/final PLATFORM_DIR=$(KIT_ECO) \
+    SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LEFS="$(ECO_LEFS)" MODES="$(MODES)" CLOCK_TREE_BUILT=1
+.PHONY: kit eco eco-final eco-gds
+
+$(STAMPS)/kit.sum: flow/kit_update.py scripts/check_kit.py
+$(KIT_ECO)/setRC.tcl: $(STAMPS)/kit.sum
+	python3 flow/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_ECO)
+	python3 scripts/check_kit.py --platform $(PLATFORM_DIR) --kit $(KIT_ECO)
+kit: $(KIT_ECO)/setRC.tcl
+
+$(STAMPS)/eco.sum: $(RESULTS)/10_route.odb $(KIT_ECO)/setRC.tcl flow/load.tcl flow/reports.tcl flow/eco.tcl \
+    flow/routing_layers.tcl flow/open_nets.tcl $(SDC) constraints/shift.sdc
+$(ECO)/layout/10_route.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(ECO)/layout $(ECO)/reports $(ECO)/logs
+	@echo eco
+	$(ECO_ENV) IN_DB=$(RESULTS)/10_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(LAYOUT) flow/eco.tcl \
+	    > $(ECO)/logs/eco.log 2>&1 || { tail -40 $(ECO)/logs/eco.log; exit 1; }
+	cat $(ECO)/reports/eco_summary.txt
+eco: $(ECO)/layout/10_route.odb
+
+$(STAMPS)/eco_final.sum: $(ECO)/layout/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl flow/open_nets.tcl
+$(ECO)/final/$(TOP).def: $(STAMPS)/eco_final.sum
+	@mkdir -p $(ECO)/final
+	$(ECO_ENV) IN_DB=$(ECO)/layout/10_route.odb WRITE_DEF=1 $(LAYOUT) flow/final.tcl \
+	    > $(ECO)/logs/final.log 2>&1 || { tail -40 $(ECO)/logs/final.log; exit 1; }
+	$(ECO_ENV) DEF=$@ OPEN_NETS=$(ECO)/reports/final_open_nets.txt $(OPEN_NETS_CHECK) > $(ECO)/logs/final_open_nets.log 2>&1 \
+	    || { tail -25 $(ECO)/logs/final_open_nets.log; exit 1; }
+eco-final: $(ECO)/final/$(TOP).def
+
+$(STAMPS)/eco_gds.sum: $(ECO)/final/$(TOP).def flow/gds.py
+$(ECO)/final/$(TOP).gds: $(STAMPS)/eco_gds.sum
+	$(KLAYOUT) -rd def_file=$(ECO)/final/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
+	    -rd lef="$(ECO_LEFS)" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail $(ECO)/logs/gds.log; exit 1; }
+eco-gds: $(ECO)/final/$(TOP).gds
+
+# No banned cell, and the baseline's standard cells kept in place; START_DEF and ECO_DEF can name
+# scratch copies.
+START_DEF ?= $(RESULTS)/10_route.def
+ECO_DEF ?= $(ECO)/final/$(TOP).def
+.PHONY: eco-check
+eco-check: $(ECO_DEF)
+	python3 scripts/check_eco.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	    --start $(START_DEF) --eco $(ECO_DEF)
+
 # HAND-OFF VIEWS
 # The routed design's GDS, netlist, SPEF and SDC, its abstract LEF and a Liberty model for each corner,
 # each model written in a session of its own.
@@ -244,19 +296,26 @@ antenna-strict: $(ANTENNA_GDS)
 	sh scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP) $(VERIFY)/antenna
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS and the whole sign-off run, then the project's own checks. More
-# checks join by name in PROJECT_CHECKS. Both parts run, and either failing fails the target.
+# From a clean checkout: the baseline and the ECO to GDS, the whole sign-off run of each, then the
+# project's own checks. More checks join by name in PROJECT_CHECKS. Every part runs, and any failing
+# fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict eco-check eco-scan-sim
 project-checks: $(PROJECT_CHECKS)
+
+.PHONY: eco-scan-sim
+eco-scan-sim: $(ECO)/final/$(TOP).def
+	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/final/$(TOP).v VERIFY=$(ECO)/verify
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
 # points are generated from the final DEF and committed.
 signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
-signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(ECO)/final/$(TOP).gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
