@@ -162,6 +162,20 @@ $(KIT_ECO)/setRC.tcl: $(STAMPS)/kit.sum
 	python3 scripts/check_kit.py --platform $(PLATFORM_DIR) --kit $(KIT_ECO)
 kit: $(KIT_ECO)/setRC.tcl
 
+# The RTL synthesized on the updated kit is the ECO's reference for equivalence.
+$(STAMPS)/eco_synth.sum: $(RTL_FILES) tools/synth.tcl tools/check_log.sh $(SDC) $(KIT_ECO)/setRC.tcl
+$(ECO)/synth/$(TOP).v: $(STAMPS)/eco_synth.sum
+	@mkdir -p $(ECO)/logs
+	SYNTH_DIR=$(ECO)/synth TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef SLOW_LIB=$(KIT_ECO)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(ECO)/logs/synth.log 2>&1 \
+	    || { tail -40 $(ECO)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(ECO)/logs/synth.log
+
+# The frozen check's start: the baseline's routed DEF, its banned cells named by their replacements
+$(ECO)/start.def: $(RESULTS)/10_route.odb flow/eco_start.py
+	@mkdir -p $(@D)
+	python3 flow/eco_start.py $(RESULTS)/10_route.def $@
+
 $(STAMPS)/eco.sum: $(RESULTS)/10_route.odb $(KIT_ECO)/setRC.tcl flow/load.tcl flow/reports.tcl flow/eco.tcl \
     flow/routing_layers.tcl flow/open_nets.tcl $(SDC) constraints/shift.sdc
 $(ECO)/layout/10_route.odb: $(STAMPS)/eco.sum
@@ -184,8 +198,8 @@ eco-final: $(ECO)/final/$(TOP).def
 $(STAMPS)/eco_gds.sum: $(ECO)/final/$(TOP).def flow/gds.py
 $(ECO)/final/$(TOP).gds: $(STAMPS)/eco_gds.sum
 	$(KLAYOUT) -rd def_file=$(ECO)/final/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
-	    -rd lef="$(ECO_LEFS)" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail $(ECO)/logs/gds.log; exit 1; }
-eco-gds: $(ECO)/final/$(TOP).gds
+	    -rd lef="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail $(ECO)/logs/gds.log; exit 1; }
+eco-gds: $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def
 
 # No banned cell, and the baseline's standard cells kept in place; START_DEF and ECO_DEF can name
 # scratch copies.

@@ -1,7 +1,7 @@
 include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml"]
 
 [files]
-synth = "build/dundee_pur/synth/dundee_pur.v"
+synth = "build/dundee_pur_eco/synth/dundee_pur.v"
 def = "build/dundee_pur_eco/final/dundee_pur.def"
 gds = "build/dundee_pur_eco/final/dundee_pur.gds"
 
@@ -27,9 +27,11 @@ rcx = "build/kit_eco/rcx_patterns.rules"
 lef = ["build/kit_eco/lef/sg13g2_tech.lef", "build/kit_eco/lef/sg13g2_stdcell.lef"]
 
 # ECO
-# The ECO starts from the baseline's routed layout. Cells are resized and buffers added, so the logic may
-# differ only in those ways, and the ports, pins and outline stay as they are.
+# The ECO starts from the baseline's routed layout, read here with each banned cell named by its
+# replacement (flow/eco_start.py), because the updated kit's LEF has no banned cell. Cells are resized
+# and buffers added, so the logic may differ only in those ways, and the ports, pins and outline stay
+# as they are.
 [frozen]
-start = "build/dundee_pur/layout/10_route.def"
+start = "build/dundee_pur_eco/start.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "metal and placement ECO for the kit update on the signed-off baseline"
