@@ -236,6 +236,29 @@ views: $(FINAL)/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)
 	TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)" \
 	    $(OPENROAD) scripts/check_views.tcl
 
+# The ECO's views, on the updated kit
+ECO_VIEWS := $(ECO)/views
+eco_slow_LIBS := $(ECO_SLOW_LIBS)
+eco_typ_LIBS := $(KIT_ECO)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+eco_fast_LIBS := $(ECO_FAST_LIBS)
+.PHONY: eco-views
+
+$(STAMPS)/eco_views.sum: $(ECO)/final/$(TOP).def flow/views.tcl $(SDC)
+$(ECO_VIEWS)/$(TOP)_%.lib: $(STAMPS)/eco_views.sum
+	@mkdir -p $(@D)
+	FINAL=$(ECO)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_$*_LIBS)" CORNER=$* VIEW_LIB=$@ \
+	    $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef) \
+	    $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_$*.log 2>&1 || { tail -20 $(ECO)/logs/views_$*.log; exit 1; }
+
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_VIEWS)/$(TOP)_slow.lib
+
+eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib) $(ECO_VIEWS)/$(TOP).lef
+	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).spef $(ECO_VIEWS)/
+	cp constraints/func.sdc $(ECO_VIEWS)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_shift.sdc
+	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
+	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
+
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def

@@ -266,3 +266,34 @@ Timing budgets
 The critical paths are the macro read into its capture flip-flops, the three one-cycle loops (bank
 read-modify-write, peak-list merge, greedy step) and the long runs between the bank channels and the
 units that feed and read them, which get a pipeline stage each way.
+
+Kit update and ECO
+------------------
+
+The kit update bans ``sg13g2_mux4_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and ``sg13g2_inv_1``
+and raises the wire capacitance of Metal1 to Metal5 by 10%. ``make kit`` derives the updated kit from
+the installed one into ``build/kit_eco``: the three standard-cell Liberty files and the cell LEF
+without the banned cells, and the technology LEF, the extraction rules and the layer RC with the
+capacitance of Metal1 to Metal5 scaled by 1.10. The resistance tables of the extraction rules hold no
+capacitance and stay as shipped, as do the DRC and LVS decks. ``scripts/check_kit.py`` compares the
+result with the installed kit cell by cell and value by value.
+
+The ECO is a script on the baseline's routed database, whose RTL and flow stay as they are:
+
+* Every banned cell is replaced in place: ``inv_1`` by ``inv_2`` and ``buf_1`` by ``buf_2``, each one
+  site wider, and ``dlygate4sd3_1`` by the shorter ``dlygate4sd2_1``, whose missing delay hold repair
+  adds back. The baseline holds no four-input multiplexer, and the script stops if it finds one.
+* A grown cell keeps its origin where the site east of it is free, or steps west by one site where
+  that site is free, so that it still covers its old sites. The rest are left to the detailed placer,
+  with every unchanged cell held in place.
+* Setup and hold are repaired on the updated kit at global route, with 0.1 ns of setup margin and
+  0.15 ns of hold margin as in the baseline's global route stage.
+* Only the nets of changed cells lose their wires and are routed again. The open-net check of the
+  baseline's route stage follows.
+
+A standard cell counts as kept in place when it stands in its old row and its footprint covers its old
+one, so a cell that grew west by one site counts as kept. ``make eco-check`` holds the ECO to no banned
+cell and at least 90% of the baseline's standard cells kept, and also gives the share at their exact
+old origin. The ECO has its own sign-off configuration, ``signoff/dundee_pur_eco.toml``, with the same
+limits and settings, the updated kit's Liberty, rules and LEF, a reference netlist synthesized on the
+updated kit, and a frozen table that keeps the ports, pins, outline and logic of the baseline.

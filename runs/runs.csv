@@ -52,3 +52,8 @@ flow_final_freeze,64b5483,final,1.05,0.00,0.073,,0,749249,nominal extraction; bo
 signoff_freeze1,f4efe6c,sign-off,0.92,,0.058,2,0,749249,SIGNOFF FAIL; parasitics: net5862 partial at every corner; record: die and core area of the trial outline
 signoff_freeze2,64b5483,sign-off,0.92,,0.058,2,0,749249,SIGNOFF PASS; 29 checks; recorded; worst setup u_peaklist list_peaks; drop 0.15%
 signoff_rebuild,cabf38c,sign-off,0.92,,0.058,2,0,749249,SIGNOFF PASS; 30 checks; make signoff from an empty build folder on another machine; same figures as signoff_freeze2
+eco_trial,b89fb79,eco route,0.905,,0.150,,0,,first ECO run: cells left to the placer where the east site was taken; 5506 moved and 837 over their old sites; 89.6% kept; global-route slack
+eco,b89fb79,eco route,0.912,,0.150,,0,,grown cells step west where the site is free; 5784 moved and 2408 over their old sites; 91.9% kept; 11443 banned replaced; global-route slack
+signoff_eco1,b89fb79,sign-off,1.12,,0.068,,,772320,SIGNOFF FAIL; size/equiv/gatesim: reference netlist holds banned cells; frozen: start unreadable with the updated LEF; drc/lvs: GDS merged without cell layouts
+signoff_eco2,31744fe,sign-off,1.12,,0.068,,0,772320,every check passes but record (no ECO row yet)
+signoff_eco3,31744fe,sign-off,1.12,,0.068,,0,772320,SIGNOFF PASS; 30 checks; recorded; worst setup u_matcher replay to distance; 91.9% kept; drop 0.148%

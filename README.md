@@ -22,6 +22,13 @@ build folder on another machine, at commit `cabf38c` with the bench's later case
 (30 checks) and the same figures, and the project's own checks passed. The kit's extra DRC rules and
 density were not run, and the SRAM macros are black boxes in DRC and LVS.
 
+The ECO for the kit update is **signed off** as well: `signoff run signoff/dundee_pur_eco.toml` gave
+`SIGNOFF PASS` (30 checks) on the updated kit, derived by `make kit`, for the ECO of commit `31744fe`
+(`runs/eco.rst`, excerpt in `runs/signoff_eco_excerpt.txt`). It replaced all 11,443 banned cells of
+the routed baseline in place, repaired setup and hold on the updated kit and rerouted only the nets of
+changed cells. Counted over its old sites, 91.9% of the baseline's standard cells kept their place;
+counted by exact origin, 87.1% did, so the stricter reading of the 90% target is not met.
+
 The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of
 2,059.68 x 1,357.02 um (2,795,028 um2), fixed from 52% utilization as `doc/plan.rst` derives.
 
@@ -42,17 +49,18 @@ The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,00
 | Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact | `make scan-sim`, `64b5483` |
 | No control output unknown after reset | pass | pass | `make xprop-sim`, `64b5483` |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `cabf38c`; `runs/mutants.rst` |
-| After the kit update: banned cells, placement kept | 0, 90% | not run | open |
+| Setup and hold after the kit update, same limits | 0 ns | setup +1.118 ns, hold +0.068 ns | ECO sign-off slack, `31744fe` |
+| Hold-buffer area before and after the update | recorded | 7,491.7 um2 before, 10,763.0 um2 after | `runs/eco.rst`, `31744fe` |
+| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 91.9% of cells kept over their old sites, 87.1% at their exact origin | `make eco-check`, `31744fe`; `runs/eco.rst` |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
-power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline.
+power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline; the derived
+kit, the ECO and its sign-off; the hand-off views of both (`make views`, `make eco-views`).
 
-The hand-off views of the baseline are built by `make views`; their timing models were not compared
-with flat timing at a top.
-
-Open: the kit update and its ECO. What the sign-off did not check is listed in
-`runs/freeze_signoff.rst`.
+Open: the 90% placement target read by exact origin (87.1%), and a comparison of the views' timing
+models with flat timing at a top. What the sign-off did not check is listed in
+`runs/freeze_signoff.rst` and `runs/eco.rst`.
 
 Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
 seen at the pins and is not checked; a few mutants survive that were shown not to change any output
@@ -85,12 +93,16 @@ synthesis and the flow through placement, the floorplan and scan check, the earl
 design in both modes, and the equivalence of the placed netlist with the RTL. It takes about 4 minutes
 on 8 threads.
 
-`make signoff` rebuilds the design to GDS (`make gds`), runs the whole sign-off into
-`build/signoff/full` and then the project's own checks (`make check-targets scan-sim xprop-sim antenna-strict`);
-it takes about 20 minutes on 8 threads, half of it in the stricter antenna deck. Single steps: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final`, `make gds`, `make early`, `make eqcheck`,
-`make check-floorplan`, `make image`. A stage reruns when the content of its inputs changes. The test
-cases are regenerated with `python3 -m model.gen_cases`.
+`make signoff` rebuilds the baseline and the ECO to GDS, runs the whole sign-off of each into
+`build/signoff/full` and `build/signoff/eco`, and then the project's own checks (`make check-targets
+scan-sim xprop-sim antenna-strict eco-check eco-scan-sim`); it takes about 30 minutes on 8 threads.
+Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make gds`, `make early`, `make eqcheck`, `make check-floorplan`, `make image`. A stage reruns when
+the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
+
+`make eco-gds` derives the updated kit (`make kit`), runs the ECO on the routed baseline and writes
+its GDS under `build/dundee_pur_eco`; `make eco-check` holds it to its targets, and `make signoff`
+signs off both the baseline and the ECO. `make eco-views` writes the ECO's views.
 
 `make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS, LEF,
 a Liberty model for each of the slow, typical and fast corners, netlist, SPEF and both SDC files) and
@@ -98,4 +110,5 @@ checks that every model holds every pin of the LEF (`doc/integration.rst`, `runs
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
 open tools OpenROAD, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
-`SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` counts as signed off.
+`SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` (baseline) and of
+`signoff run signoff/dundee_pur_eco.toml` (ECO) counts as signed off.
