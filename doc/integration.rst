@@ -138,3 +138,8 @@ parasitics and propagated clocks, so the clock insertion delay is part of every 
 out the block's input driver and derates, because the top applies its own. The chip's timing at the
 block's ports is expected to be checked against these models, and against flat timing with the SPEF
 where margins are small.
+
+``make eco-views`` writes the same set for the ECO on the updated kit into
+``build/dundee_pur_eco/views``. Its GDS and LEF read with the updated kit's cell LEF, which has no
+banned cell, and its timing models come from the updated kit's Liberty and extraction rules. A chip
+on the updated kit takes these.
