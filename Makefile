@@ -350,7 +350,7 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
-signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(ECO)/final/$(TOP).gds
+signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
