@@ -70,6 +70,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
     sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# ROOM FOR THE KIT UPDATE
+# The kit update bans the drive-1 buffer and inverter, and the ECO replaces each in place by its drive-2
+# version, one site wider. A free site east of each lets the replacement keep its origin.
+set_placement_padding -masters {sg13g2_inv_1 sg13g2_buf_1} -right 1
+
 proc save_stage {name} {
     write_db $::env(RESULTS)/$name.odb
     if {[info exists ::env(WRITE_DEF)]} {
