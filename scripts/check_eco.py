@@ -1,6 +1,6 @@
-# A cell keeps its location when it stands in the same row and its footprint covers the one it had, so a
-# cell replaced by its next size keeps it whether it grew east or west. Cells at their old origin are
-# counted too, for the stricter reading.
+# A cell keeps its location when it stands at its old origin, or in the same row with a footprint that
+# covers the one it had, so a cell replaced by its next size keeps it whether it grew east or west.
+# Cells at their old origin are also counted alone, for the stricter reading.
 # usage: python3 scripts/check_eco.py --lef LEF... --start BASELINE.def --eco ECO.def
 import argparse
 import re
@@ -75,7 +75,9 @@ def main():
         new_master, new_x, new_y = eco[name]
         if new_master not in sizes or master not in sizes:
             sys.exit(f"eco check: no width for {master} or {new_master}")
-        if new_y == y and new_x <= x and new_x + sizes[new_master] >= x + sizes[master]:
+        at_origin = (new_x, new_y) == (x, y)
+        covering = new_y == y and new_x <= x and new_x + sizes[new_master] >= x + sizes[master]
+        if at_origin or covering:
             kept += 1
         if (new_x, new_y) == (x, y):
             same_origin += 1
@@ -83,8 +85,8 @@ def main():
         sys.exit("eco check: no standard cell in the start layout")
     share = kept / standard
     status = "pass" if share >= KEPT_LIMIT else "fail"
-    print(f"{status} placement kept: {kept} of {standard} standard cells ({100 * share:.1f}%, at least "
-          f"{100 * KEPT_LIMIT:.0f}%); {same_origin} ({100 * same_origin / standard:.1f}%) at their old origin")
+    print(f"{status} placement kept: {kept} of {standard} standard cells ({100 * share:.2f}%, at least "
+          f"{100 * KEPT_LIMIT:.0f}%); {same_origin} ({100 * same_origin / standard:.2f}%) at their old origin")
     failed |= share < KEPT_LIMIT
 
     print(f"eco check: {'fail' if failed else 'pass'}")
