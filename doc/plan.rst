@@ -285,7 +285,8 @@ The ECO is a script on the baseline's routed database, whose RTL and flow stay a
   adds back. The baseline holds no four-input multiplexer, and the script stops if it finds one.
 * A grown cell keeps its origin where the site east of it is free, or steps west by one site where
   that site is free, so that it still covers its old sites. The rest are left to the detailed placer,
-  with every unchanged cell held in place.
+  with every unchanged cell held in place. Every stage of the baseline pads each ``inv_1`` and
+  ``buf_1`` with one free site on its east side, so nearly every replacement keeps its origin.
 * Setup and hold are repaired on the updated kit at global route, with 0.1 ns of setup margin and
   0.15 ns of hold margin as in the baseline's global route stage.
 * Only the nets of changed cells lose their wires and are routed again. The open-net check of the

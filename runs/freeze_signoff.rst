@@ -5,7 +5,7 @@ With the RTL frozen at ``569e2d3`` and the outline at 2,100 x 1,400 um, ``make s
 design to GDS and ran the whole sign-off. The first run, on the flow of ``f4efe6c``, failed two checks.
 On the flow of ``64b5483`` every check but ``record`` passed, and so did the project's own checks in
 the same ``make signoff``. A run with ``--record`` then passed whole and wrote this outline's figures to
-``runs/signoff.csv`` (excerpt in ``runs/signoff_excerpt.txt``).
+``runs/signoff.csv``.
 
 A net open to extraction
 ------------------------
@@ -127,3 +127,40 @@ antenna-strict`` runs a copy of the kit's deck, made at run time, that counts no
 ``cabf38c`` it found no marker in about ten minutes. On a layout with one inverter whose input carries
 500 um of Metal1 (``tests/faults/antenna_fault.py``) it gave 14 markers, from ``Ant.b_Metal1`` to
 ``Ant.b_TopMetal2``, and failed. The check is now one of the project checks of ``make signoff``.
+
+Room for the kit update
+-----------------------
+
+The first ECO on this baseline (``runs/eco.rst``) found a free site east of only 4,634 of the 11,189
+drive-1 buffers and inverters that it grows by one site, and it moved 5,784 cells. Every layout stage
+now pads ``sg13g2_inv_1`` and ``sg13g2_buf_1`` with one site on their east side, which the plan asks
+of the baseline. ``make signoff`` on the re-placed baseline at ``04f66ab`` (RTL unchanged) passed
+whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cabf38c``
+     - ``04f66ab``, padded
+   * - Setup WNS, ``func``, slow corner
+     - +0.924 ns (peak list, ``sorted_height`` to ``list_peaks``)
+     - +0.979 ns (peak list, ``list`` to ``list_peaks``)
+   * - Hold WNS
+     - +0.058 ns
+     - +0.092 ns (bank 1's ``clear_word`` into its SRAM, fast corner)
+   * - Static drop
+     - 0.145%
+     - 0.133%
+   * - Power (workload)
+     - 49.36 mW
+     - 49.50 mW
+   * - Utilization after routing
+     - 54.36%
+     - 54.34%
+   * - Drive-1 cells without a free site east
+     - 6,555 of 11,189
+     - 0 of 10,973
+
+The scan shift, four-state and target checks passed in the same run. A run with ``--record`` then wrote the
+re-placed baseline's figures to ``runs/signoff.csv``, and its excerpt is ``runs/signoff_excerpt.txt``.

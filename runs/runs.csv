@@ -57,3 +57,7 @@ eco,b89fb79,eco route,0.912,,0.150,,0,,grown cells step west where the site is f
 signoff_eco1,b89fb79,sign-off,1.12,,0.068,,,772320,SIGNOFF FAIL; size/equiv/gatesim: reference netlist holds banned cells; frozen: start unreadable with the updated LEF; drc/lvs: GDS merged without cell layouts
 signoff_eco2,31744fe,sign-off,1.12,,0.068,,0,772320,every check passes but record (no ECO row yet)
 signoff_eco3,31744fe,sign-off,1.12,,0.068,,0,772320,SIGNOFF PASS; 30 checks; recorded; worst setup u_matcher replay to distance; 91.9% kept; drop 0.148%
+flow_padded,04f66ab,final,1.08,0.00,0.089,0,0,748681,drive-1 buffers and inverters padded with one site east; 0 of 10973 without a free site east; nominal extraction
+signoff_padded,04f66ab,sign-off,0.98,,0.092,,0,748681,SIGNOFF PASS; 30 checks; make signoff; worst setup u_peaklist list to list_peaks; drop 0.13%
+eco_padded,04f66ab,eco route,0.979,,0.150,,0,,11222 banned replaced; 23 moved; 16954 nets to route again; global-route slack
+signoff_eco_padded,04f66ab,sign-off,1.22,,0.088,,0,771940,SIGNOFF PASS; 31 checks; 23 cells moved; 99.95% at old origin; drop 0.13%

@@ -1,14 +1,14 @@
 Hand-off views
 ==============
 
-``make views`` wrote the views of the signed-off design at ``cabf38c`` (the routed database of the
-freeze sign-off, unchanged since ``64b5483``). The abstract has 263 signal pins and the two supply
-nets on their TopMetal1 stripes. Each Liberty model was written in an OpenROAD session of its own, and
-``scripts/check_views.tcl`` read each back and found every signal pin of the abstract in it. The check
-failed, with exit status 1, on a model cut short (a syntax error) and on one with ``res_valid``
-renamed.
+``make views`` and ``make eco-views`` wrote the views of the baseline and the ECO at ``04f66ab``. The
+abstract has 263 signal pins and the two supply nets on their TopMetal1 stripes. Each Liberty model
+was written in an OpenROAD session of its own, and ``scripts/check_views.tcl`` read each back and
+found every signal pin of the abstract in it. The check failed, with exit status 1, on a model cut
+short (a syntax error) and on one with ``res_valid`` renamed.
 
-A few arcs at the smallest input slew and load show the corners apart:
+A few arcs at the smallest input slew and load show the corners apart, baseline first and the ECO on
+the updated kit second:
 
 .. list-table::
    :header-rows: 1
@@ -18,21 +18,21 @@ A few arcs at the smallest input slew and load show the corners apart:
      - typ
      - fast
    * - ``clk_core`` to ``res_valid`` rising
-     - 2.103 ns
-     - 1.344 ns
-     - 0.909 ns
+     - 2.221 / 2.320 ns
+     - 1.410 / 1.477 ns
+     - 0.947 / 0.990 ns
    * - ``clk_core`` to ``vtx_ready`` rising
-     - 1.936 ns
-     - 1.234 ns
-     - 0.833 ns
+     - 1.969 / 2.093 ns
+     - 1.261 / 1.337 ns
+     - 0.848 / 0.899 ns
    * - ``clk_reg`` to ``reg_ack`` rising
-     - 0.721 ns
-     - 0.456 ns
-     - 0.307 ns
+     - 0.761 / 0.808 ns
+     - 0.481 / 0.511 ns
+     - 0.322 / 0.342 ns
    * - ``vtx_valid`` setup, rising
-     - 0.631 ns
-     - 0.418 ns
-     - 0.282 ns
+     - 0.636 / 0.819 ns
+     - 0.428 / 0.543 ns
+     - 0.289 / 0.373 ns
 
 The extraction leaves 256 drivers unannotated, the ``B_DOUT`` pins of the eight SRAMs, which the
 design does not use and which have no wire.

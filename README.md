@@ -8,59 +8,56 @@ central tracker's vertices by greedy exclusive matching. It is one flat IHP SG13
 
 ![Routed layout](doc/layout.png)
 
-*Routed design at the final outline, from `make image` at commit `64b5483`: the four banks' SRAM stacks
+*Routed design at the final outline, from `make image` at commit `04f66ab`: the four banks' SRAM stacks
 in the corners with their logic in the channels, the matcher in the north arm, the peak units at the
 centre.*
 
 ## Status
 
-The baseline is **signed off**: `signoff run signoff/dundee_pur.toml` gave `SIGNOFF PASS` (29 checks,
-both modes, slow, typical and fast corners) on the flow, RTL and bench of commit `64b5483`, built by
-`make signoff`, and the project's own checks passed in the same run
-(`runs/freeze_signoff.rst`, excerpt in `runs/signoff_excerpt.txt`). `make signoff` from an empty
-build folder on another machine, at commit `cabf38c` with the bench's later cases, gave `SIGNOFF PASS`
-(30 checks) and the same figures, and the project's own checks passed. The kit's extra DRC rules and
-density were not run, and the SRAM macros are black boxes in DRC and LVS.
+The baseline is **signed off**: `make signoff` at commit `04f66ab` rebuilt it to GDS, and
+`signoff run signoff/dundee_pur.toml` gave `SIGNOFF PASS` (30 checks, both modes, slow, typical and
+fast corners); the project's own checks passed in the same run (`runs/freeze_signoff.rst`, excerpt in
+`runs/signoff_excerpt.txt`). Its placement leaves a free site east of every drive-1 buffer and
+inverter for the kit update. The kit's extra DRC rules and density were not run, and the SRAM macros
+are black boxes in DRC and LVS.
 
-The ECO for the kit update is **signed off** as well: `signoff run signoff/dundee_pur_eco.toml` gave
-`SIGNOFF PASS` (30 checks) on the updated kit, derived by `make kit`, for the ECO of commit `31744fe`
-(`runs/eco.rst`, excerpt in `runs/signoff_eco_excerpt.txt`). It replaced all 11,443 banned cells of
-the routed baseline in place, repaired setup and hold on the updated kit and rerouted only the nets of
-changed cells. Counted over its old sites, 91.9% of the baseline's standard cells kept their place;
-counted by exact origin, 87.1% did, so the stricter reading of the 90% target is not met.
+The ECO for the kit update is **signed off** as well: in the same `make signoff`,
+`signoff run signoff/dundee_pur_eco.toml` gave `SIGNOFF PASS` (31 checks) on the updated kit that
+`make kit` derives (`runs/eco.rst`, excerpt in `runs/signoff_eco_excerpt.txt`). The ECO replaced all
+11,222 banned cells of the routed baseline in place, repaired setup and hold on the updated kit and
+rerouted only the nets of changed cells. It moved 23 of the baseline's 44,596 standard cells.
 
 The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of
 2,059.68 x 1,357.02 um (2,795,028 um2), fixed from 52% utilization as `doc/plan.rst` derives.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `64b5483` |
-| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `64b5483` |
-| Cell count | about 32,000 | 34,466 (`NPEAK` = 12) | sign-off size, `64b5483`; `runs/first_synthesis.rst` |
-| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.924 ns | sign-off slack, `64b5483` |
-| Setup in `shift` | 0 ns | +18.77 ns | sign-off slack, `64b5483` |
-| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.140 ns slow, +0.058 ns fast | sign-off slack, `64b5483` |
-| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `64b5483` |
-| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.11 ns of the mean clock | sign-off slack and clocks, `64b5483` |
-| Static IR drop | 3% per rail (1% for the block) | 0.145% | sign-off ir, `64b5483` |
-| Utilization at freeze | 52% | 51.96% | `make check-targets`, `64b5483` |
-| Region utilization before the tree | 60% | 57.5% at most (centre) | `runs/trial_placement.rst`, `edfc053` |
-| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | sign-off drc, lvs, antenna, `64b5483`; `make antenna-strict`, `cabf38c` |
-| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact | `make scan-sim`, `64b5483` |
-| No control output unknown after reset | pass | pass | `make xprop-sim`, `64b5483` |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `cabf38c`; `runs/mutants.rst` |
-| Setup and hold after the kit update, same limits | 0 ns | setup +1.118 ns, hold +0.068 ns | ECO sign-off slack, `31744fe` |
-| Hold-buffer area before and after the update | recorded | 7,491.7 um2 before, 10,763.0 um2 after | `runs/eco.rst`, `31744fe` |
-| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 91.9% of cells kept over their old sites, 87.1% at their exact origin | `make eco-check`, `31744fe`; `runs/eco.rst` |
+| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `04f66ab` |
+| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `04f66ab` |
+| Cell count | about 32,000 | 34,466 (`NPEAK` = 12) | sign-off size, `04f66ab`; `runs/first_synthesis.rst` |
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.979 ns | sign-off slack, `04f66ab` |
+| Setup in `shift` | 0 ns | +18.80 ns | sign-off slack, `04f66ab` |
+| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.191 ns slow, +0.092 ns fast | sign-off slack, `04f66ab` |
+| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `04f66ab` |
+| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.09 ns of the mean clock | sign-off slack and clocks, `04f66ab` |
+| Static IR drop | 3% per rail (1% for the block) | 0.133% | sign-off ir, `04f66ab` |
+| Utilization at freeze | 52% | 51.96% | `make check-targets`, `04f66ab` |
+| Region utilization before the tree | 60% | 56.6% at most (centre) | `make check-floorplan`, `04f66ab`; `runs/trial_placement.rst` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | sign-off drc, lvs, antenna; `make antenna-strict`, `04f66ab` |
+| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO) | `make scan-sim eco-scan-sim`, `04f66ab` |
+| No control output unknown after reset | pass | pass | `make xprop-sim`, `04f66ab` |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `04f66ab`; `runs/mutants.rst` |
+| Setup and hold after the kit update, same limits | 0 ns | setup +1.220 ns, hold +0.088 ns | ECO sign-off slack, `04f66ab` |
+| Hold-buffer area before and after the update | recorded | 6,265.1 um2 before, 10,104.4 um2 after | `runs/eco.rst`, `04f66ab` |
+| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.95% of standard cells at their old origin (23 moved) | `make eco-check`, ECO sign-off frozen, `04f66ab` |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
 power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline; the derived
 kit, the ECO and its sign-off; the hand-off views of both (`make views`, `make eco-views`).
 
-Open: the 90% placement target read by exact origin (87.1%), and a comparison of the views' timing
-models with flat timing at a top. What the sign-off did not check is listed in
-`runs/freeze_signoff.rst` and `runs/eco.rst`.
+Open: a comparison of the views' timing models with flat timing at a top. What the sign-off did not
+check is listed in `runs/freeze_signoff.rst` and `runs/eco.rst`.
 
 Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
 seen at the pins and is not checked; a few mutants survive that were shown not to change any output
