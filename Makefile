@@ -259,6 +259,36 @@ eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TO
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
 	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
 
+# Each timing model against the flat routed block: the arrival of every output after its clock edge, at
+# the model's smallest load. TIMING_VIEWS can name a folder of scratch models with a fault put in.
+STA = sta -threads $(THREADS) -no_init -no_splash -exit
+MODEL_CHECK := $(BUILD)/model_check
+base_FINAL := $(FINAL)
+eco_FINAL := $(ECO)/final
+base_VIEWS := $(VIEWS)
+eco_VIEWS := $(ECO_VIEWS)
+base_slow_LIBS := $(slow_LIBS)
+base_typ_LIBS := $(typ_LIBS)
+base_fast_LIBS := $(fast_LIBS)
+MODEL_RUNS := $(foreach v,base eco,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+.PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
+
+check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
+
+$(MODEL_CHECK)/wrapper.v: $(FINAL)/$(TOP).v scripts/compare_models.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_models.py wrapper $< $@
+
+$(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wrapper.v views eco-views
+	$(eval variant := $(word 1,$(subst _, ,$*)))
+	$(eval corner := $(word 2,$(subst _, ,$*)))
+	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_FINAL)/$(TOP).spef \
+	    ARRIVALS=$@_flat.txt $(STA) scripts/model_arrivals.tcl > $@_flat.log 2>&1 || { tail $@_flat.log; exit 1; }
+	ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< ARRIVALS=$@_model.txt \
+	    $(STA) scripts/model_arrivals.tcl > $@_model.log 2>&1 || { tail $@_model.log; exit 1; }
+	@echo "$* model:"
+	python3 scripts/compare_models.py compare $@_flat.txt $@_model.txt
+
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def
@@ -337,7 +367,7 @@ antenna-strict: $(ANTENNA_GDS)
 # project's own checks. More checks join by name in PROJECT_CHECKS. Every part runs, and any failing
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict eco-check eco-scan-sim
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict eco-check eco-scan-sim check-models
 project-checks: $(PROJECT_CHECKS)
 
 .PHONY: eco-scan-sim

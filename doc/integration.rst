@@ -135,7 +135,10 @@ Views
 
 Each timing model is written in a session that loads only its own corner's libraries, with routed
 parasitics and propagated clocks, so the clock insertion delay is part of every arc. The models leave
-out the block's input driver and derates, because the top applies its own. The chip's timing at the
+out the block's input driver and derates, because the top applies its own. Each model carries the clock
+tree's insertion delay apart from its arcs (``max_clock_tree_path``), so the top must time the block
+with propagated clocks, or every output arrives early by that delay (1.49 ns on ``clk_core`` at the
+slow corner). The chip's timing at the
 block's ports is expected to be checked against these models, and against flat timing with the SPEF
 where margins are small.
 

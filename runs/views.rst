@@ -37,5 +37,21 @@ the updated kit second:
 The extraction leaves 256 drivers unannotated, the ``B_DOUT`` pins of the eight SRAMs, which the
 design does not use and which have no wire.
 
-Not done: the models were not compared with flat timing of the block inside a top, and the abstract
-was not placed in a chip-level run.
+Models against flat timing
+--------------------------
+
+``make check-models`` times the flat routed block in OpenSTA, from its netlist and SPEF, and each model
+through a one-instance wrapper, with propagated clocks and 1 fF on every output, the model's smallest
+load. A model carries its clock tree's insertion delay apart from its arcs (1.486 ns on ``clk_core`` in
+the slow model), and a top adds it back only when its clocks are propagated; with an ideal clock the
+model's outputs came 1.486 ns early. At ``0a902dd`` every output of all six models (baseline and ECO,
+slow, typical and fast) arrived within 0.3 ps of the flat block::
+
+   base_slow model:
+   67 outputs compared, largest difference +0.3 ps at reg_rdata[11]
+   eco_fast model:
+   67 outputs compared, largest difference -0.1 ps at reg_rdata[4]
+
+The check failed, with 67 outputs off by up to 1.9 ns, when the slow model stood in for the fast one,
+as happens when a model is written with several corners loaded. The check compares clock-to-output
+arcs only, not the setup and hold arcs of the inputs.

@@ -56,7 +56,8 @@ self-checking bench with every review finding, constraints for both modes, synth
 power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline; the derived
 kit, the ECO and its sign-off; the hand-off views of both (`make views`, `make eco-views`).
 
-Open: a comparison of the views' timing models with flat timing at a top. What the sign-off did not
+Open: nothing of the requirements' targets. The timing models are compared with flat timing only at
+their outputs (`make check-models`), not at their input setup and hold arcs. What the sign-off did not
 check is listed in `runs/freeze_signoff.rst` and `runs/eco.rst`.
 
 Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
@@ -92,7 +93,8 @@ on 8 threads.
 
 `make signoff` rebuilds the baseline and the ECO to GDS, runs the whole sign-off of each into
 `build/signoff/full` and `build/signoff/eco`, and then the project's own checks (`make check-targets
-scan-sim xprop-sim antenna-strict eco-check eco-scan-sim`); it takes about 30 minutes on 8 threads.
+scan-sim xprop-sim antenna-strict eco-check eco-scan-sim check-models`); it takes about 35 minutes on 8
+threads.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make eqcheck`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
@@ -103,7 +105,8 @@ signs off both the baseline and the ECO. `make eco-views` writes the ECO's views
 
 `make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS, LEF,
 a Liberty model for each of the slow, typical and fast corners, netlist, SPEF and both SDC files) and
-checks that every model holds every pin of the LEF (`doc/integration.rst`, `runs/views.rst`).
+checks that every model holds every pin of the LEF (`doc/integration.rst`, `runs/views.rst`);
+`make check-models` compares each model's output arrivals with the flat routed block.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
 open tools OpenROAD, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
