@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS FINAL
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds signoff project-checks early eqcheck check-floorplan image ci FORCE
+.PHONY: synth floorplan place cts route final gds signoff project-checks early check-floorplan image ci FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(RESULTS)/4_grid.odb
@@ -298,11 +298,7 @@ check-floorplan: $(CHECK_DEF)
 early: $(RESULTS)/7_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
-$(STAMPS)/equivalence.sum: $(RESULTS)/7_place.def $(RTL_FILES) tools/eqcheck.py
-$(BUILD)/equivalence/report.json: $(STAMPS)/equivalence.sum
-	$(EQUIVALENCE) --top $(TOP) --netlist $(RESULTS)/7_place.v --stages $(SYNTH)/stages \
-	    --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --clock clk_core --clock clk_reg --work $(BUILD)/equivalence $(RTL_FILES)
-eqcheck: $(BUILD)/equivalence/report.json
+include tools/equivalence.mk
 
 # The picture of the routed design; doc/layout.png is a copy of it.
 $(STAMPS)/image.sum: $(FINAL)/$(TOP).def flow/image.tcl
@@ -317,7 +313,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # SIMULATION AND TARGET CHECKS
 # GATE_NETLIST defaults to the routed netlist once it exists. GATE_NETLIST, RTL_FILES, CHECK_DEF and

@@ -96,7 +96,7 @@ on 8 threads.
 scan-sim xprop-sim antenna-strict eco-check eco-scan-sim check-models`); it takes about 35 minutes on 8
 threads.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
-`make gds`, `make early`, `make eqcheck`, `make check-floorplan`, `make image`. A stage reruns when
+`make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
 
 `make eco-gds` derives the updated kit (`make kit`), runs the ECO on the routed baseline and writes
