@@ -68,8 +68,3 @@ reason = "held request and read data, sampled only once the synchronized request
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the register clock's and the core clock's parts of scan chain 0"
-
-# The kit's extra rules are left out, as a release of over 10,000 cells does: they run on one core and
-# take the longest of the deck.
-[decks]
-extra_rules = false
