@@ -75,6 +75,43 @@ The last record leaves about 560 cycles after the first hit, or about 576 when t
 records delay the hand-over, against the limit of 640. A crossing enters every 256 cycles whatever
 ``NPEAK`` is.
 
+Size
+----
+
+The requirements plan about 32,000 cells. We count cells as the sign-off's size check does, buffers and
+ties aside, and size the design from its first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``NPEAK``
+     - Logic cells
+     - Against 32,000
+   * - First synthesis (``edfc053``)
+     - 16
+     - 40,743
+     - +27%
+   * - First synthesis (``edfc053``)
+     - 12
+     - 34,165
+     - +7%
+   * - Frozen RTL (``569e2d3``), sign-off of ``04f66ab``
+     - 12
+     - 34,466
+     - +8%
+   * - Reference netlist on the updated kit, ECO sign-off of ``04f66ab``
+     - 12
+     - 35,535
+     - +11%
+
+``NPEAK`` is 12, the length nearest the plan that the specification accepts. The design stays above
+the plan because the matcher is larger than planned. It takes 15,635 cells at 12, where scaling the
+plan's 15,000 at 16 by 1,200 cells a step gives about 12,000, because each peak merges a whole beat of
+four distances into its two kept candidates in one stage. The router and the banks came out smaller
+than planned and take back part of it. The sign-off allows 1.5 times the planned size (48,000 cells).
+The cell counts by unit are in the first-synthesis run record.
+
 Slot controller
 ~~~~~~~~~~~~~~~
 
