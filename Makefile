@@ -382,3 +382,16 @@ signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(ECO)/final/$(TOP).gds $
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# Both view sets in the order of hand-off, the update record from the two sign-off reports, and a
+# manifest with each file's checksum, kit and commit.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: views eco-views
+	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
+	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) \
+	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \
+	    --base-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
+	    --eco-summary $(ECO)/reports/eco_summary.txt
