@@ -395,3 +395,8 @@ handoff: views eco-views
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \
 	    --base-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
 	    --eco-summary $(ECO)/reports/eco_summary.txt
+
+# The pin table of the integration notes, generated from the abstract and committed.
+.PHONY: pin-table
+pin-table: views
+	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
