@@ -162,6 +162,19 @@ $(KIT_ECO)/setRC.tcl: $(STAMPS)/kit.sum
 	python3 scripts/check_kit.py --platform $(PLATFORM_DIR) --kit $(KIT_ECO)
 kit: $(KIT_ECO)/setRC.tcl
 
+# RC corners: max RC for the slow corner and min RC for the fast one, from each kit's nominal rules
+RC_BASE := build/kit_base
+RC_CORNER_RULES := $(RC_BASE)/rcx_patterns_max.rules $(RC_BASE)/rcx_patterns_min.rules \
+    $(KIT_ECO)/rcx_patterns_max.rules $(KIT_ECO)/rcx_patterns_min.rules
+rc_factor = $(if $(findstring _max,$(1)),1.12,0.88)
+$(RC_BASE)/rcx_patterns_%.rules: $(PLATFORM_DIR)/rcx_patterns.rules flow/rc_corner_rules.py
+	@mkdir -p $(@D)
+	python3 flow/rc_corner_rules.py $< $@ $(call rc_factor,$@)
+$(KIT_ECO)/rcx_patterns_%.rules: $(KIT_ECO)/setRC.tcl flow/rc_corner_rules.py
+	python3 flow/rc_corner_rules.py $(KIT_ECO)/rcx_patterns.rules $@ $(call rc_factor,$@)
+.PHONY: rc-corners
+rc-corners: $(RC_CORNER_RULES)
+
 # The RTL synthesized on the updated kit is the ECO's reference for equivalence.
 $(STAMPS)/eco_synth.sum: $(RTL_FILES) tools/synth.tcl tools/check_log.sh $(SDC) $(KIT_ECO)/setRC.tcl
 $(ECO)/synth/$(TOP).v: $(STAMPS)/eco_synth.sum
@@ -376,7 +389,7 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
-signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def
+signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \

@@ -8,10 +8,12 @@ gds = "build/dundee_pur_eco/final/dundee_pur.gds"
 # UPDATED KIT
 # Derived from the installed kit by flow/kit_update.py: Liberty and cell LEF without the banned cells,
 # wire capacitance of Metal1 to Metal5 scaled by 1.10 in the technology LEF and the extraction rules.
+# The slow and fast corners take those rules with max and min RC (capacitance times 1.12 and 0.88, from
+# flow/rc_corner_rules.py), as the baseline's corners take the installed kit's nominal rules.
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "build/kit_eco/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "build/kit_eco/rcx_patterns.rules"
+rcx = "build/kit_eco/rcx_patterns_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -21,7 +23,7 @@ rcx = "build/kit_eco/rcx_patterns.rules"
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "build/kit_eco/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "build/kit_eco/rcx_patterns.rules"
+rcx = "build/kit_eco/rcx_patterns_min.rules"
 
 [platform]
 lef = ["build/kit_eco/lef/sg13g2_tech.lef", "build/kit_eco/lef/sg13g2_stdcell.lef"]
