@@ -284,6 +284,7 @@ base_slow_LIBS := $(slow_LIBS)
 base_typ_LIBS := $(typ_LIBS)
 base_fast_LIBS := $(fast_LIBS)
 MODEL_RUNS := $(foreach v,base eco,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib)
 .PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
 
 check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
@@ -292,7 +293,8 @@ $(MODEL_CHECK)/wrapper.v: $(FINAL)/$(TOP).v scripts/compare_models.py
 	@mkdir -p $(@D)
 	python3 scripts/compare_models.py wrapper $< $@
 
-$(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wrapper.v views eco-views
+# The check reads the models alone, so it waits for them and not for the GDS and the other views.
+$(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wrapper.v $(MODEL_LIBS)
 	$(eval variant := $(word 1,$(subst _, ,$*)))
 	$(eval corner := $(word 2,$(subst _, ,$*)))
 	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_FINAL)/$(TOP).spef \
