@@ -39,6 +39,6 @@ keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "metal and placement ECO for the kit update on the signed-off baseline"
 
 # The kit's extra rules are left out, as a release of over 10,000 cells does: they run on one core and
-# take the longest of the deck. signoff/dundee_pur_eco_xdrc.toml runs them.
+# take the longest of the deck. signoff/dundee_pur_eco_xdrc.toml runs them, with the density rules.
 [decks]
 extra_rules = false

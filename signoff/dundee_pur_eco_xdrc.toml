@@ -1,5 +1,5 @@
-# The ECO with the kit's extra DRC rules on. Run with --only drc; every other setting is that
-# of signoff/dundee_pur_eco.toml.
+# The ECO with the kit's extra DRC rules and its density rules on. Run with --only drc; every other
+# setting is that of signoff/dundee_pur_eco.toml.
 include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml"]
 
 [files]
@@ -42,3 +42,4 @@ reason = "metal and placement ECO for the kit update on the signed-off baseline"
 
 [decks]
 extra_rules = true
+density = true
