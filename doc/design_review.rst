@@ -1,7 +1,7 @@
 Dundee-PUR design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+The plan was reviewed before design work against the requirements alone.
 Every finding below was shown with a failing case and is fixed in the plan and the specification.
 Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, and P1 from
 the project's own bench runs. Each is
@@ -73,12 +73,13 @@ plusargs.
      - The baseline is closed with 0.36 ns of setup margin on every ``clk_core`` path group.
      - Baseline and ECO slack records
    * - R10
-     - Vertices offered promptly wait about 500 cycles, and nobody stated that the source must hold
-       them.
+     - Vertices offered promptly wait about 500 cycles, and the source's duty to hold them was not
+       stated.
      - medium
-     - The intake window and the source's obligation of 40 beats are stated. The bench's vertex source
-       is a FIFO of that depth.
-     - ``test=workload`` (64 vertices a crossing, offered at the slot start to a source that holds 48 beats), ``test=vertex``
+     - The intake window and the source's obligation (48 beats, see P1) are stated. The bench's vertex
+       source holds 64 beats and reports its peak.
+     - ``test=workload`` (64 vertices a crossing, offered at the slot start, source peak of 48 beats),
+       ``test=vertex``
    * - R11
      - A registered ``vtx_ready`` admits one beat after ``vtx_last``, and the newer-xid rule closed every
        crossing of a steady stream unmatched.

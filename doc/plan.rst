@@ -106,10 +106,11 @@ ties aside, and size the design from its first synthesis:
      - +11%
 
 ``NPEAK`` is 12, the length nearest the plan that the specification accepts. The design stays above
-the plan because the matcher is larger than planned. It takes 15,635 cells at 12, where scaling the
-plan's 15,000 at 16 by 1,200 cells a step gives about 12,000, because each peak merges a whole beat of
-four distances into its two kept candidates in one stage. The router and the banks came out smaller
-than planned and take back part of it. The sign-off allows 1.5 times the planned size (48,000 cells).
+the plan because the matcher is larger than planned. At the first synthesis it took 15,635 cells at 12,
+where scaling the plan's 15,000 at 16 by 1,200 cells a step gives about 12,000, because each peak then
+merged a whole beat of four distances into its two kept candidates in one stage. Pipelining that step
+added about 700 more (16,323 cells in the netlist signed off at ``04f66ab``). The router and the banks
+came out smaller than planned and take back part of it. The sign-off allows 1.5 times the planned size (48,000 cells).
 The cell counts by unit are in the first-synthesis run record.
 
 Slot controller
@@ -230,7 +231,7 @@ pipeline, the hit buffers and the register file.
 mode (``test_mode`` high) the reset pins drive the flip-flops past the synchronizers, so scan controls
 them.
 
-Scan is full, in eight chains of about 640 flip-flops stitched by location after global placement.
+Scan is full, in eight chains of 767 or 768 flip-flops stitched by location after global placement.
 The ``clk_reg`` flip-flops sit at the head of one chain, followed by a lockup latch
 (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage.
 
@@ -249,7 +250,7 @@ synthesized netlist, with every flip-flop counted as the scan flip-flop that rep
 
 With the core 20 um inside a 3:2 die, ``(1.5 h - 40)(h - 40) = 2,793,106`` gives ``h`` = 1,398 um. We
 take a die of 2,100 x 1,400 um (2.94 mm2). Rows of 3.78 um and sites of 0.48 um leave a core of
-2,059.68 x 1,357.02 um (2,795,028 um2), so the frozen netlist fills it to 51.96%. Taps, the clock tree
+2,059.68 x 1,357.02 um (2,795,027 um2), so the frozen netlist fills it to 51.96%. Taps, the clock tree
 and repair come on top of that.
 
 * Each bank takes a corner of the core (bank 0 north-west, 1 north-east, 2 south-west, 3 south-east).
@@ -329,9 +330,11 @@ The ECO is a script on the baseline's routed database, whose RTL and flow stay a
 * Only the nets of changed cells lose their wires and are routed again. The open-net check of the
   baseline's route stage follows.
 
-A standard cell counts as kept in place when it stands in its old row and its footprint covers its old
-one, so a cell that grew west by one site counts as kept. ``make eco-check`` holds the ECO to no banned
+A standard cell counts as kept in place when it stands at its old origin, or in its old row with a
+footprint that covers its old one, so a cell that grew west by one site or shrank counts as kept. ``make eco-check`` holds the ECO to no banned
 cell and at least 90% of the baseline's standard cells kept, and also gives the share at their exact
 old origin. The ECO has its own sign-off configuration, ``signoff/dundee_pur_eco.toml``, with the same
 limits and settings, the updated kit's Liberty, rules and LEF, a reference netlist synthesized on the
-updated kit, and a frozen table that keeps the ports, pins, outline and logic of the baseline.
+updated kit, and a frozen table that keeps the ports, pins, outline and logic of the baseline. Its slow
+and fast corners take the updated rules with max and min RC (capacitance times 1.12 and 0.88), as the
+baseline's corners take the installed kit's.

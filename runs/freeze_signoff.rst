@@ -102,7 +102,8 @@ Not checked
 -----------
 
 * The kit's extra DRC rules, which sign-off leaves out for a design of over 10,000 cells, and metal
-  and active density.
+  and active density. Both were run later on the GDS of ``04f66ab`` (run record Closure under the
+  updated limits).
 * The inside of the SRAM macros, which DRC and LVS read as black boxes.
 * Current density on the supply nets.
 * Glitch power, because the workload's activity comes from a run without cell delays.
@@ -162,5 +163,5 @@ whole:
      - 6,555 of 11,189
      - 0 of 10,973
 
-The scan shift, four-state and target checks passed in the same run. A run with ``--record`` then wrote the
+Every project check of that commit passed in the same run. A run with ``--record`` then wrote the
 re-placed baseline's figures to ``runs/signoff.csv``, and its excerpt is ``runs/signoff_excerpt.txt``.

@@ -108,6 +108,6 @@ compares in the greedy step take about 500 cells of that.
 At ``2957f0c``, where global routing stopped on any overflow, each enlarged matcher that we placed
 stopped it on 1 to 12 gcell edges. The later flow accepts these edges, and one run (``matcher_b1_final``) left 10.
 
-The pipeline table and the matcher section of the plan still give one stage for distances and merge,
-the immediate drop of a second candidate and the old latency. Gate-level simulation, equivalence and
-the timing with 10% more wire capacitance were not run.
+The plan's pipeline table and matcher section were brought up to date in the next commit. Gate-level
+simulation, equivalence and the timing with 10% more wire capacitance were not run on these trial
+netlists. The sign-off and the ECO's sign-off run them on the later layouts.

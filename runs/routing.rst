@@ -55,7 +55,7 @@ beneath it. Each change below was judged at global route.
      - 0
 
 Two cuts still carry far more than a rail's share of the current, and the static drop at sign-off was
-0.19%. Routing by timing had kept the worst paths' nets short through the peak list's rows, and after
+0.19% at the first whole sign-off (``a506660``) and 0.133% at ``04f66ab``. Routing by timing had kept the worst paths' nets short through the peak list's rows, and after
 the stage's repairs 38 edges were over, against 2 with every net alike. The stage's setup WNS on global
 routes went from +0.67 ns to +0.95 ns.
 

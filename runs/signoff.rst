@@ -2,8 +2,9 @@ Whole sign-off of the routed baseline
 =====================================
 
 The flow ran from synthesis to GDS with ``make gds`` and the sign-off command ran on its DEF and GDS:
-first on timing and layout alone, then whole. The last whole run, on the flow and RTL of ``0692575``,
-passed every check (excerpt in ``runs/signoff_excerpt.txt``, figures in ``runs/signoff.csv``). It took
+first on timing and layout alone, then whole. The passing whole run, on the flow and RTL of ``0692575``,
+is row ``signoff_full2`` of the run table. Its excerpt and figures were later replaced by those of the
+runs at the final outline. It took
 6.5 minutes on 8 cores, with the kit's extra DRC rules left out as at a release.
 
 Shift-mode hold and port buffers
@@ -32,7 +33,7 @@ The first whole run (flow of ``a506660``) failed DRC on two markers::
 Each marker runs the width of a south stack's upper macro. Its N-well reaches 0.2 um below its outline,
 and the row under it, at 1.5 um, is of N orientation with its N-well on top, which left 0.9 um of P-well
 between them. The rows now keep 2 um from every macro edge (in x too, where the next trial still showed
-the corners). The same run failed ``rtl`` on 24 matcher registers, because the matcher's RTL was edited
+the corners). The same run failed ``rtl`` on 24 matcher registers, because the matcher's RTL changed
 in the working tree during the run; the next run, on unchanged sources, proved them. ``record`` failed
 for want of a row in ``runs/signoff.csv``, which ``--record`` then wrote.
 

@@ -35,7 +35,8 @@ The worst paths are all in the matcher::
 The SRAM read into its capture flip-flops has +1.10 ns, the SRAM inputs +2.5 ns, the vertex inputs
 +1.93 ns and ``vtx_ready`` +1.83 ns. The target of this stage, WNS no worse than -0.36 ns, is met with
 no RTL change. The 0.36 ns margin that the kit update needs on every ``clk_core`` group after routing
-is not yet shown, so the matcher's three non-loop paths are being pipelined.
+was not yet shown here, and the matcher's three non-loop paths were then pipelined (run record
+Matcher pipelining).
 
 Region utilization after placement (``scripts/check_floorplan.tcl``), all under the 60% bound:
 
