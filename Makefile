@@ -273,7 +273,8 @@ eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TO
 	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
 
 # Each timing model against the flat routed block: the arrival of every output after its clock edge, at
-# the model's smallest load. TIMING_VIEWS can name a folder of scratch models with a fault put in.
+# the model's smallest load, and the setup and hold slack of every input switching at the edge of each
+# clock that captures it. TIMING_VIEWS can name a folder of scratch models with a fault put in.
 STA = sta -threads $(THREADS) -no_init -no_splash -exit
 MODEL_CHECK := $(BUILD)/model_check
 base_FINAL := $(FINAL)
@@ -298,11 +299,13 @@ $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wra
 	$(eval variant := $(word 1,$(subst _, ,$*)))
 	$(eval corner := $(word 2,$(subst _, ,$*)))
 	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_FINAL)/$(TOP).spef \
-	    ARRIVALS=$@_flat.txt $(STA) scripts/model_arrivals.tcl > $@_flat.log 2>&1 || { tail $@_flat.log; exit 1; }
-	ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< ARRIVALS=$@_model.txt \
+	    ARRIVALS=$@_flat.txt INPUT_CHECKS=$@_flat_inputs.txt \
+	    $(STA) scripts/model_arrivals.tcl > $@_flat.log 2>&1 || { tail $@_flat.log; exit 1; }
+	ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< \
+	    ARRIVALS=$@_model.txt INPUT_CHECKS=$@_model_inputs.txt \
 	    $(STA) scripts/model_arrivals.tcl > $@_model.log 2>&1 || { tail $@_model.log; exit 1; }
 	@echo "$* model:"
-	python3 scripts/compare_models.py compare $@_flat.txt $@_model.txt
+	python3 scripts/compare_models.py compare $@_flat.txt $@_model.txt $@_flat_inputs.txt $@_model_inputs.txt
 
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
