@@ -1,8 +1,9 @@
 Closure under the updated limits
 ================================
 
-These runs hold the signed-off baseline and ECO to the limits as they now stand and clear the
-findings of a reading of the landed design. The RTL stays frozen at ``569e2d3``.
+These runs hold the signed-off baseline and ECO to the limits as they now stand, with the outline goal
+and the planned size of 32,000 cells, and close the gaps that were still open in the checks. The RTL
+stays frozen at ``569e2d3``.
 
 GDS merge
 ---------
@@ -37,3 +38,86 @@ The change draws no shape. KLayout's ``strmcmp`` found the GDS streamed by the n
 baseline's final DEF of ``04f66ab`` equal to the signed-off one, object by object (exit 0), and the
 same for the ECO (the files differ only in the header's date). Comparing the baseline's GDS with the
 ECO's, as a check that the comparison sees a change, gave exit 1 and 552,845 lines of differences.
+
+The kit's extra rules and density
+---------------------------------
+
+The sign-off leaves the kit's extra DRC rules out, as a release of over 10,000 cells does, and its
+density rules are off by default. ``signoff/dundee_pur_xdrc.toml`` turns both on for the baseline and
+``signoff/dundee_pur_eco_xdrc.toml`` the extra rules for the ECO. Both ran with ``--only drc`` on the
+signed-off GDS of ``04f66ab``, each with its own ``--out``, side by side on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rules
+     - Time
+     - Result
+   * - Baseline
+     - 862 rules, main and extra, and density
+     - 1,316 s
+     - 0 markers of the main and extra rules; 13 density rules broken, all of them minimum density
+   * - ECO
+     - 862 rules, main and extra
+     - 1,269 s
+     - 0 markers
+
+No maximum-density rule is broken, so nothing in the layout needs a change. The block carries no metal
+fill, and its densities over the whole outline are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Rule
+   * - Activ
+     - 32.99%
+     - 35% to 55% (``AFil.g``)
+   * - GatPoly
+     - 22.96%
+     - at least 15%
+   * - Metal1
+     - 25.51%
+     - 35% to 60% (``M1.j``); 25% in every 800 um window (``M1Fil.h``, 4 windows short)
+   * - Metal2, Metal3, Metal4
+     - 14.88%, 17.64%, 16.12%
+     - 35% to 60% (``M2.j`` to ``M4.j``); 25% in every 800 um window (15 windows short on each)
+   * - Metal5
+     - 8.52%
+     - 35% to 60% (``M5.j``); 25% in every 800 um window (15 windows short)
+   * - TopMetal1
+     - 9.97%
+     - 25% to 70% (``TM1.c``)
+   * - TopMetal2
+     - 0%
+     - 25% to 70% (``TM2.c``)
+
+Every broken rule is a minimum that only the chip's fill can meet, so the integration notes give the
+fill as the chip's obligation, with the areas where it may go. The ECO's density was not run. Its
+layout differs from the baseline's only in resized cells and the nets routed again, which change no
+density by more than a fraction of a percent, but that is an estimate and not a run.
+
+ECO corners
+-----------
+
+The ECO's configuration had given the updated kit's nominal extraction rules to all three corners,
+where the baseline's corners take the installed kit's rules with max RC at the slow corner and min RC at
+the fast one (capacitance times 1.12 and 0.88). The ECO's sign-off of ``04f66ab`` thus timed the same
+408.6 pF of wire at every corner. ``flow/rc_corner_rules.py`` now writes the max and min rules of the
+updated kit (``make rc-corners``) and the ECO's slow and fast corners take them. The timing groups of
+the ECO's sign-off on the same layout (``--only corners,parasitics,slack``) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nominal RC at every corner
+     - Max and min RC
+   * - Setup WNS, slow corner
+     - +1.220 ns
+     - +0.972 ns
+   * - Hold WNS, fast corner
+     - +0.088 ns
+     - +0.077 ns

@@ -21,11 +21,11 @@ dundee_pur_eco,core_area_um2,2.79503e+06
 dundee_pur_eco,die_area_um2,2.94e+06
 dundee_pur_eco,excepted_endpoints,8792
 dundee_pur_eco,exceptions,12
-dundee_pur_eco,hold_slack_ns,0.087678
+dundee_pur_eco,hold_slack_ns,0.076834
 dundee_pur_eco,max_delays_ns,47.2727
 dundee_pur_eco,period_ns,7.2727
 dundee_pur_eco,power_mw,49.8914
-dundee_pur_eco,setup_slack_ns,1.2195
+dundee_pur_eco,setup_slack_ns,0.971855
 dundee_pur_eco,synth_cells,37902
 dundee_pur_eco,timed_endpoints,33380
 dundee_pur_eco,wire_length_um,2.51671e+06
