@@ -142,6 +142,16 @@ slow corner). The chip's timing at the
 block's ports is expected to be checked against these models, and against flat timing with the SPEF
 where margins are small.
 
+``make check-models`` holds every model to flat timing of the routed block at its corner. Output
+arrivals must agree within 10 ps or 2%. The setup and hold slack of every input, switching at the edge
+of the clock that captures it, must agree within 5 ps, because the chip times its hold into the block
+from these arcs and the block's own hold margin is only 0.088 ns (ECO). All six models agree within
+0.3 ps. The input arcs are scalar and were taken at an ideal input transition. With a 0.2 ns transition
+the flat block's setup slack at the slow corner is up to 0.11 ns smaller, and its hold slack larger by
+as much, so the chip must allow for its drivers' transitions. Every input arc counts the block's clock
+insertion delay, so the reset arcs too must be timed against the clock. Through a model, the block's own
+reset budget (a maximum delay that ignores clock latency) reads up to 1.47 ns optimistic.
+
 ``make eco-views`` writes the same set for the ECO on the updated kit into
 ``build/dundee_pur_eco/views``. Its GDS and LEF read with the updated kit's cell LEF, which has no
 banned cell, and its timing models come from the updated kit's Liberty and extraction rules. A chip
