@@ -360,6 +360,17 @@ xprop-sim:
 	@grep '^XPROP' $(VERIFY)/xprop_sim.log
 	@grep -q '^XPROP PASS' $(VERIFY)/xprop_sim.log
 
+# The counter rule, which the pins cannot show: a check bound into the register block, on the directed
+# case that makes every counter's reads and clears meet its increments.
+.PHONY: counter-sim
+counter-sim:
+	@mkdir -p $(VERIFY)
+	$(call SIMULATE,dundee_pur_tb) tb/dundee_pur_tb.sv tb/pur_counter_check.sv $(RTL_FILES) $(CELL_MODELS) +test=counters \
+	    > $(VERIFY)/counter_sim.log 2>&1 || { tail -30 $(VERIFY)/counter_sim.log; exit 1; }
+	@grep -e '^counter ' -e 'BENCH' $(VERIFY)/counter_sim.log
+	@! grep -q -e '^ERROR' -e '^%Error' $(VERIFY)/counter_sim.log
+	@grep -q '^BENCH PASS' $(VERIFY)/counter_sim.log
+
 # Every check runs, and the target fails if any of them fails.
 check-targets:
 	@status=0; \
@@ -381,7 +392,7 @@ antenna-strict: $(ANTENNA_GDS)
 # project's own checks. More checks join by name in PROJECT_CHECKS. Every part runs, and any failing
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim antenna-strict eco-check eco-scan-sim check-models
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models
 project-checks: $(PROJECT_CHECKS)
 
 .PHONY: eco-scan-sim

@@ -148,6 +148,8 @@ check and ``+test=counters`` added passed all 13 bench runs but failed the desig
    fail bench/inside: 1 places where the bench reaches inside the design: tb/pur_counter_check.sv:108 bind pur_regs
 
 The gate-level runs use the same bench on a flat netlist, where Verilator drops a ``bind`` to a missing
-module without a warning. The check and the counters run therefore run only by the commands above
-until they are given a place of their own, such as a project check or an ``[[extra_bench]]`` of the
-sign-off configuration. Neither CI nor sign-off runs them yet.
+module without a warning. The check and the counters case therefore run as a project check of their
+own, ``make counter-sim``, which ``make signoff`` runs with the others. It runs the simulator on the RTL
+with the check bound in and fails on a non-zero exit, on any ``ERROR`` or ``%Error`` line and on a log
+without ``BENCH PASS``. It passed on the RTL and failed on the scratch copy whose clear drops the
+increment (``FRAMES_DISCARDED is 0000, expected 0002``). CI does not run it.
