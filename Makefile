@@ -224,26 +224,30 @@ eco-check: $(ECO_DEF)
 	    --start $(START_DEF) --eco $(ECO_DEF)
 
 # HAND-OFF VIEWS
-# The routed design's GDS, netlist, SPEF and SDC, its abstract LEF and a Liberty model for each corner,
-# each model written in a session of its own.
+# The routed design's GDS, netlist and SDC, its abstract LEF, and a Liberty model and SPEF for each
+# corner, each written in a session of its own from that corner's extraction.
 VIEWS := $(BUILD)/views
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_CORNERS := slow typ fast
 slow_LIBS := $(SLOW_LIBS)
 typ_LIBS := $(TYP_LIBS)
 fast_LIBS := $(FAST_LIBS)
+base_slow_RCX := $(RC_BASE)/rcx_patterns_max.rules
+base_typ_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+base_fast_RCX := $(RC_BASE)/rcx_patterns_min.rules
 .PHONY: views
 
-$(STAMPS)/views.sum: $(FINAL)/$(TOP).def flow/views.tcl $(SDC)
+$(STAMPS)/views.sum: $(FINAL)/$(TOP).def flow/views.tcl $(SDC) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX))
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views.sum
 	@mkdir -p $(@D)
-	VIEW_LIBS="$($*_LIBS)" CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(VIEWS)/$(TOP).lef) \
+	VIEW_LIBS="$($*_LIBS)" CORNER=$* VIEW_LIB=$@ RCX_RULES=$(base_$*_RCX) VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef \
+	    $(if $(filter slow,$*),VIEW_LEF=$(VIEWS)/$(TOP).lef) \
 	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
 views: $(FINAL)/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) $(VIEWS)/$(TOP).lef
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(VIEWS)/
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
 	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
 	TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)" \
@@ -254,19 +258,23 @@ ECO_VIEWS := $(ECO)/views
 eco_slow_LIBS := $(ECO_SLOW_LIBS)
 eco_typ_LIBS := $(KIT_ECO)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 eco_fast_LIBS := $(ECO_FAST_LIBS)
+eco_slow_RCX := $(KIT_ECO)/rcx_patterns_max.rules
+eco_typ_RCX := $(KIT_ECO)/rcx_patterns.rules
+eco_fast_RCX := $(KIT_ECO)/rcx_patterns_min.rules
 .PHONY: eco-views
 
-$(STAMPS)/eco_views.sum: $(ECO)/final/$(TOP).def flow/views.tcl $(SDC)
+$(STAMPS)/eco_views.sum: $(ECO)/final/$(TOP).def flow/views.tcl $(SDC) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX))
 $(ECO_VIEWS)/$(TOP)_%.lib: $(STAMPS)/eco_views.sum
 	@mkdir -p $(@D)
 	FINAL=$(ECO)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_$*_LIBS)" CORNER=$* VIEW_LIB=$@ \
+	    RCX_RULES=$(eco_$*_RCX) VIEW_SPEF=$(ECO_VIEWS)/$(TOP)_$*.spef \
 	    $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef) \
 	    $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_$*.log 2>&1 || { tail -20 $(ECO)/logs/views_$*.log; exit 1; }
 
 $(ECO_VIEWS)/$(TOP).lef: $(ECO_VIEWS)/$(TOP)_slow.lib
 
 eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib) $(ECO_VIEWS)/$(TOP).lef
-	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).spef $(ECO_VIEWS)/
+	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_VIEWS)/
 	cp constraints/func.sdc $(ECO_VIEWS)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_shift.sdc
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
@@ -298,7 +306,7 @@ $(MODEL_CHECK)/wrapper.v: $(FINAL)/$(TOP).v scripts/compare_models.py
 $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wrapper.v $(MODEL_LIBS)
 	$(eval variant := $(word 1,$(subst _, ,$*)))
 	$(eval corner := $(word 2,$(subst _, ,$*)))
-	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_FINAL)/$(TOP).spef \
+	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_VIEWS)/$(TOP)_$(corner).spef \
 	    ARRIVALS=$@_flat.txt INPUT_CHECKS=$@_flat_inputs.txt \
 	    $(STA) scripts/model_arrivals.tcl > $@_flat.log 2>&1 || { tail $@_flat.log; exit 1; }
 	ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< \

@@ -38,6 +38,13 @@ the updated kit second:
      - 0.428 / 0.543 ns
      - 0.289 / 0.373 ns
 
+Those models were written from one nominal extraction, which the final stage reads at every corner.
+Sign-off times the slow corner with max RC and the fast one with min RC (capacitance times 1.12 and
+0.88), so the slow model was optimistic for setup and the fast one for hold. ``flow/views.tcl`` now
+extracts each corner with its own rules (``make rc-corners``) and writes that corner's SPEF beside its
+model, and the hand-off carries three SPEF files for each layout. With max RC, the slow model's
+insertion delay on ``clk_core`` grew from 1.486 ns to 1.580 ns (baseline) and 1.647 ns (ECO).
+
 The extraction leaves 256 drivers unannotated, the ``B_DOUT`` pins of the eight SRAMs, which the
 design does not use and which have no wire.
 
@@ -133,3 +140,42 @@ Not compared:
 * The outputs' earliest arrivals, on which the chip's hold at the neighbours depends. One run (baseline,
   slow) had them within 0.3 ps of the flat block.
 * The shift mode's constraints.
+
+Per-corner extraction
+---------------------
+
+With the models and the flat block both read with each corner's own extraction, ``make check-models``
+passed again on the same layouts (baseline and ECO of ``04f66ab``), in 3 minutes on 4 threads. The
+largest differences, model less flat, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Outputs (67)
+     - Setup arcs (382)
+     - Hold arcs (380)
+   * - baseline slow
+     - -0.3 ps
+     - -0.1 ps
+     - -0.1 ps
+   * - baseline typical
+     - -0.2 ps
+     - -0.1 ps
+     - +0.1 ps
+   * - baseline fast
+     - -0.2 ps
+     - -0.1 ps
+     - -0.1 ps
+   * - ECO slow
+     - -0.2 ps
+     - -0.1 ps
+     - +0.1 ps
+   * - ECO typical
+     - -0.1 ps
+     - +0.1 ps
+     - +0.1 ps
+   * - ECO fast
+     - -0.1 ps
+     - +0.1 ps
+     - +0.1 ps

@@ -20,7 +20,9 @@ ORDER = [
     ("dundee_pur_slow.lib", "timing model, slow_1p08V_125C"),
     ("dundee_pur_typ.lib", "timing model, typ_1p20V_25C"),
     ("dundee_pur_fast.lib", "timing model, fast_1p32V_m40C"),
-    ("dundee_pur.spef", "parasitics"),
+    ("dundee_pur_slow.spef", "parasitics, max RC, for the slow corner"),
+    ("dundee_pur_typ.spef", "parasitics, nominal RC, for the typical corner"),
+    ("dundee_pur_fast.spef", "parasitics, min RC, for the fast corner"),
 ]
 
 
