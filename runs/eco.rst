@@ -1,10 +1,12 @@
 ECO for the kit update
 ======================
 
-The ECO runs on the routed baseline with the updated kit from ``make kit``. The last run is that of
+The ECO runs on the routed baseline with the updated kit from ``make kit``. The layout is that of
 ``make signoff`` at ``04f66ab``, whose baseline pads every drive-1 buffer and inverter with a free
-site. It took about a minute on 8 threads, and ``signoff run signoff/dundee_pur_eco.toml`` passed
-whole (31 checks), as did the baseline's run in the same ``make signoff`` and the project checks.
+site. The ECO took about a minute on 8 threads, and ``signoff run signoff/dundee_pur_eco.toml`` passed
+whole (31 checks; 30 passed in the run with ``--record``), as did the baseline's run and the project
+checks of that commit. Its corners were later given max and min RC (run record Closure under the
+updated limits, section ECO corners), and the sign-off figures below are from that timing.
 
 Before and after
 ----------------
@@ -19,11 +21,11 @@ Before and after
    * - Setup WNS, ``func``, slow corner
      - +0.979 ns (sign-off)
      - +0.910 ns (global routes)
-     - +1.220 ns (sign-off)
+     - +0.972 ns (sign-off)
    * - Hold WNS, both modes and corners
      - +0.092 ns (sign-off)
      - -0.160 ns (global routes)
-     - +0.088 ns (sign-off)
+     - +0.077 ns (sign-off)
    * - Hold-buffer area (cells named ``hold*``)
      - 6,265.1 um2
      - 6,675.2 um2
@@ -49,12 +51,13 @@ The stage summary (``build/dundee_pur_eco/reports/eco_summary.txt``) read::
    cells: 44596 baseline standard cells, 11222 replaced, 23 moved (1 of them grown over their old sites), 0 removed, 11572 changed in all, 16954 nets to route again
    route drc 0 antennas 0
 
-Setup improved on the updated kit. The baseline's worst path, the peak-list merge into ``list_peaks``
-at +0.979 ns, ran through drive-1 cells that are now drive-2, and it is no longer among the worst. The
-ECO's worst is the matcher's ``replay`` into its ``distance`` registers at +1.220 ns. Hold fell to
--0.160 ns at global route once the shorter delay cells and stronger drivers were in. Hold repair
-inserted buffers and resized cells (302 cells added and 38 resized in all), and its 0.15 ns margin
-left +0.088 ns at sign-off, on bank 0's ``prior_data`` into its SRAM at the fast corner.
+Setup held on the updated kit. The worst path is again the peak-list merge into ``list_peaks``, at
++0.972 ns against the baseline's +0.979 ns: its drive-1 cells became drive-2, which made up for the
+10% more wire capacitance. With the nominal extraction at every corner, as first signed off, it had
+read +1.220 ns on the matcher's ``replay`` into ``distance``. Hold fell to -0.160 ns at global route
+once the shorter delay cells and stronger drivers were in. Hold repair inserted buffers and resized
+cells (302 cells added and 38 resized in all), and its 0.15 ns margin left +0.077 ns at sign-off, on
+bank 0's ``modify_increment`` into its SRAM at the fast corner with min RC.
 
 Placement
 ---------
@@ -80,7 +83,8 @@ moves 23 cells.
 Sign-off
 --------
 
-``equiv`` compares the ECO's netlist with the RTL synthesized on the updated kit (37,902 cells).
+``equiv`` compares the ECO's netlist with the RTL synthesized on the updated kit (37,902 cells in
+all, 35,535 by the size check).
 ``drc`` and ``lvs`` read the GDS merged with the updated kit's LEF, and the scan shift of the ECO's
 netlist kept all 13,336 bits.
 
@@ -96,5 +100,6 @@ The first ECO sign-off failed in six checks, none of them in the layout:
   given the updated kit's LEF by relative paths, which it resolves from the DEF's folder, and it went
   on with a warning. The ECO's GDS is now streamed with absolute paths.
 
-Not checked: the ECO's timing models (``make eco-views``) were not compared with flat timing, and the
-kit's extra DRC rules and density were not run, as for the baseline.
+The ECO's timing models are compared with flat timing by ``make check-models``, and the kit's extra
+DRC rules and density ran on its GDS (run records Hand-off views and Closure under the updated
+limits).
