@@ -62,6 +62,10 @@ signed-off GDS of ``04f66ab``, each with its own ``--out``, side by side on this
      - 862 rules, main and extra
      - 1,269 s
      - 0 markers
+   * - ECO, second run
+     - 862 rules, main and extra, and density
+     - 1,258 s
+     - 0 markers of the main and extra rules; 13 density rules broken, all of them minimum density
 
 No maximum-density rule is broken, so nothing in the layout needs a change. The block carries no metal
 fill, and its densities over the whole outline are:
@@ -95,9 +99,11 @@ fill, and its densities over the whole outline are:
      - 25% to 70% (``TM2.c``)
 
 Every broken rule is a minimum that only the chip's fill can meet, so the integration notes give the
-fill as the chip's obligation, with the areas where it may go. The ECO's density was not run. Its
-layout differs from the baseline's only in resized cells and the nets routed again, which change no
-density by more than a fraction of a percent, but that is an estimate and not a run.
+fill as the chip's obligation, with the areas where it may go. The ECO's configuration was then given
+the density rules too and run again (1,258 s). It broke the same minimum rules and no maximum one, with
+densities within 0.4 points of the baseline's (Activ 33.33%, Metal1 25.85%, Metal2 14.92%, Metal3
+17.70%, Metal4 16.14%, Metal5 8.58%, TopMetal1 9.97%), and two 800 um windows of Metal1 short instead
+of four.
 
 ECO corners
 -----------
