@@ -224,8 +224,9 @@ eco-check: $(ECO_DEF)
 	    --start $(START_DEF) --eco $(ECO_DEF)
 
 # HAND-OFF VIEWS
-# The routed design's GDS, netlist and SDC, its abstract LEF, and a Liberty model and SPEF for each
-# corner, each written in a session of its own from that corner's extraction.
+# The routed design's GDS and netlist, its constraints with their reference pins written out, its
+# abstract LEF, and a Liberty model and SPEF for each corner, each written in a session of its own from
+# that corner's extraction.
 VIEWS := $(BUILD)/views
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_CORNERS := slow typ fast
@@ -248,8 +249,10 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
 views: $(FINAL)/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) $(VIEWS)/$(TOP).lef
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
-	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+	for mode in func shift; do \
+	    VIEW_LIBS="$(slow_LIBS)" MODE_SDC=constraints/$$mode.sdc VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
+	        $(OPENROAD) flow/resolve_sdc.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
 	TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)" \
 	    $(OPENROAD) scripts/check_views.tcl
 
@@ -275,8 +278,11 @@ $(ECO_VIEWS)/$(TOP).lef: $(ECO_VIEWS)/$(TOP)_slow.lib
 
 eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib) $(ECO_VIEWS)/$(TOP).lef
 	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_VIEWS)/
-	cp constraints/func.sdc $(ECO_VIEWS)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_shift.sdc
+	for mode in func shift; do \
+	    FINAL=$(ECO)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_slow_LIBS)" MODE_SDC=constraints/$$mode.sdc \
+	        VIEW_SDC=$(ECO_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(ECO)/logs/views_$$mode.log 2>&1 \
+	        || { tail -20 $(ECO)/logs/views_$$mode.log; exit 1; }; \
+	done
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
 	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
 

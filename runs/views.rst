@@ -179,3 +179,26 @@ largest differences, model less flat, were:
      - -0.1 ps
      - +0.1 ps
      - +0.1 ps
+
+Constraints for the hand-off
+----------------------------
+
+The project's SDC files find the register with the mean clock arrival through a helper of the sign-off
+command (``at_mean_arrival``), which a chip team need not have. ``flow/resolve_sdc.tcl`` reads each mode's
+SDC on the routed block at the slow corner and writes it out with the reference pins named, every port
+listed and the clocks propagated, and ``make views`` and ``make eco-views`` hand off those copies.
+Timed in OpenSTA on the baseline's netlist with its slow SPEF, the written copies gave the same
+figures as the project's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Project's SDC
+     - Written SDC
+   * - ``func``
+     - setup +0.9793 ns, hold +0.1910 ns
+     - setup +0.9793 ns, hold +0.1910 ns
+   * - ``shift``
+     - setup +18.7956 ns, hold +0.1910 ns
+     - setup +18.7956 ns, hold +0.1910 ns
