@@ -433,8 +433,8 @@ HANDOFF := build/handoff
 .PHONY: handoff
 handoff: views eco-views
 	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
-	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
-	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) \
+	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX)) \
+	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX)) \
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \
 	    --base-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
 	    --eco-summary $(ECO)/reports/eco_summary.txt
