@@ -127,3 +127,56 @@ the ECO's sign-off on the same layout (``--only corners,parasitics,slack``) then
    * - Hold WNS, fast corner
      - +0.088 ns
      - +0.077 ns
+
+Sign-off under the updated limits
+---------------------------------
+
+``make signoff`` at ``19df250`` (layout of ``04f66ab``, GDS streamed again by the new merge script)
+ran both sign-offs under the updated limits and then every project check. It took 29 minutes on 8
+threads and ended with exit 0::
+
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dundee_pur: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dundee_pur_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Baseline
+     - ECO
+   * - ``size``, logic cells (buffers and ties aside)
+     - 48,000 (1.5 x the planned 32,000)
+     - 34,466
+     - 35,535
+   * - ``goals``, die area
+     - 2,940,000 um2
+     - 2,940,000 um2
+     - 2,940,000 um2
+   * - ``goals``, crossing cycles and latency
+     - 256 and 640 cycles
+     - 256 and 560
+     - 256 and 560
+   * - Setup WNS, slow corner
+     - 0 ns
+     - +0.979 ns
+     - +0.972 ns
+   * - Hold WNS, fast corner
+     - 0 ns
+     - +0.092 ns
+     - +0.077 ns
+   * - Static drop
+     - 3%
+     - 0.133%
+     - 0.134%
+
+Every figure equals the one recorded in ``runs/signoff.csv`` to its last digit, so no new record was
+written. The project checks (check-targets, scan-sim, xprop-sim, counter-sim, antenna-strict,
+eco-check, eco-scan-sim and check-models) all passed in the same run. The stricter antenna deck also
+ran on the ECO's GDS on its own (``make antenna-strict`` with the ECO's GDS), with 0 markers.
