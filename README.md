@@ -14,56 +14,57 @@ centre.*
 
 ## Status
 
-The baseline is **signed off**: `make signoff` at commit `04f66ab` rebuilt it to GDS, and
-`signoff run signoff/dundee_pur.toml` gave `SIGNOFF PASS` (30 checks, both modes, slow, typical and
-fast corners); the project's own checks passed in the same run (`runs/freeze_signoff.rst`, excerpt in
-`runs/signoff_excerpt.txt`). Its placement leaves a free site east of every drive-1 buffer and
-inverter for the kit update. The kit's extra DRC rules and density were not run, and the SRAM macros
-are black boxes in DRC and LVS.
+The baseline and the ECO for the kit update are **signed off** under the current limits: `make
+signoff` at commit `19df250` gave `SIGNOFF PASS` for `signoff/dundee_pur.toml` (30 checks, both
+modes, slow, typical and fast corners) and for `signoff/dundee_pur_eco.toml` (31 checks, on the
+updated kit that `make kit` derives), and every project check passed in the same run (run record
+Closure under the updated limits). The layout is that of commit `04f66ab`; the RTL is frozen at
+`569e2d3`. The ECO replaced all 11,222 banned cells of the routed baseline in place, repaired setup
+and hold on the updated kit and rerouted only the nets of changed cells, moving 23 of the baseline's
+44,596 standard cells.
 
-The ECO for the kit update is **signed off** as well: in the same `make signoff`,
-`signoff run signoff/dundee_pur_eco.toml` gave `SIGNOFF PASS` (31 checks) on the updated kit that
-`make kit` derives (`runs/eco.rst`, excerpt in `runs/signoff_eco_excerpt.txt`). The ECO replaced all
-11,222 banned cells of the routed baseline in place, repaired setup and hold on the updated kit and
-rerouted only the nets of changed cells. It moved 23 of the baseline's 44,596 standard cells.
-
-The RTL is frozen at commit `569e2d3`. The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of
-2,059.68 x 1,357.02 um (2,795,028 um2), fixed from 52% utilization as `doc/plan.rst` derives.
+The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of 2,059.68 x 1,357.02 um
+(2,795,027 um2), fixed from 52% utilization as the design plan derives in section Floorplan.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `04f66ab` |
-| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `04f66ab` |
-| Cell count | about 32,000 | 34,466 (`NPEAK` = 12) | sign-off size, `04f66ab`; `runs/first_synthesis.rst` |
-| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.979 ns | sign-off slack, `04f66ab` |
-| Setup in `shift` | 0 ns | +18.80 ns | sign-off slack, `04f66ab` |
-| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.191 ns slow, +0.092 ns fast | sign-off slack, `04f66ab` |
-| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `04f66ab` |
-| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.09 ns of the mean clock | sign-off slack and clocks, `04f66ab` |
-| Static IR drop | 3% per rail (1% for the block) | 0.133% | sign-off ir, `04f66ab` |
-| Utilization at freeze | 52% | 51.96% | `make check-targets`, `04f66ab` |
-| Region utilization before the tree | 60% | 56.6% at most (centre) | `make check-floorplan`, `04f66ab`; `runs/trial_placement.rst` |
-| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | sign-off drc, lvs, antenna; `make antenna-strict`, `04f66ab` |
-| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO) | `make scan-sim eco-scan-sim`, `04f66ab` |
-| No control output unknown after reset | pass | pass | `make xprop-sim`, `04f66ab` |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants (second draw 28 of 30 and 18 of 20) | sign-off, `04f66ab`; `runs/mutants.rst` |
-| Setup and hold after the kit update, same limits | 0 ns | setup +1.220 ns, hold +0.088 ns | ECO sign-off slack, `04f66ab` |
-| Hold-buffer area before and after the update | recorded | 6,265.1 um2 before, 10,104.4 um2 after | `runs/eco.rst`, `04f66ab` |
-| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.95% of standard cells at their old origin (23 moved) | `make eco-check`, ECO sign-off frozen, `04f66ab` |
+| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `19df250` |
+| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `19df250` |
+| Outline, fixed at RTL freeze | 2,940,000 um2 | 2,940,000 um2 (2,100 x 1,400 um) | sign-off goals, `19df250` |
+| Size | about 32,000 cells, at most 48,000 | 34,466 (`NPEAK` = 12); ECO 35,535 | sign-off size, `19df250`; design plan, section Size |
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.979 ns | sign-off slack, `19df250` |
+| Setup in `shift` | 0 ns | +18.80 ns | sign-off slack, `19df250` |
+| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.191 ns slow, +0.092 ns fast | sign-off slack, `19df250` |
+| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `19df250` |
+| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.09 ns of the mean clock | sign-off slack and clocks, `19df250` |
+| Static IR drop | 3% per rail (1% for the block) | 0.133%; ECO 0.134% | sign-off ir, `19df250` |
+| Utilization at freeze | 52% | 51.96% | `make check-targets`, `19df250` |
+| Region utilization before the tree | 60% | 56.6% at most (centre) | `make check-floorplan`, `19df250` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck (baseline and ECO) | sign-off drc, lvs, antenna; `make antenna-strict`, `19df250` |
+| Kit's extra DRC rules | clean | 0 markers (baseline and ECO) | extra-rules runs, `04f66ab` layout |
+| Density | chip's fill | minimum density left to the chip's fill, no maximum broken | density runs, `04f66ab` layout; integration notes |
+| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO) | `make scan-sim eco-scan-sim`, `19df250` |
+| No control output unknown after reset | pass | pass | `make xprop-sim`, `19df250` |
+| Counter read, increment and clear in one cycle | as specified | every counter meets its increments in 3 to 9 reads and writes, no error | `make counter-sim`, `19df250` |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants | sign-off, `19df250`; mutant run record |
+| Setup and hold after the kit update, same limits | 0 ns | setup +0.972 ns, hold +0.077 ns (max and min RC) | ECO sign-off slack, `19df250` |
+| Hold-buffer area before and after the update | recorded | 6,265.1 um2 before, 10,104.4 um2 after | update record (`make handoff`), `19df250` |
+| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.95% of standard cells at their old origin (23 moved) | `make eco-check`, ECO sign-off frozen, `19df250` |
+| Timing models against flat timing | within 10 ps (outputs), 5 ps (input arcs) | 0.3 ps and 0.1 ps at most, six models | `make check-models`, `19df250` |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
 power grid, placement, clock trees, routing, GDS and the whole sign-off of the baseline; the derived
-kit, the ECO and its sign-off; the hand-off views of both (`make views`, `make eco-views`).
+kit, the ECO and its sign-off; the hand-off views of both with their manifest and update record
+(`make handoff`).
 
-Open: nothing of the requirements' targets. The timing models are compared with flat timing only at
-their outputs (`make check-models`), not at their input setup and hold arcs. What the sign-off did not
-check is listed in `runs/freeze_signoff.rst` and `runs/eco.rst`.
+Open: nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
+obligation (integration notes, section Metal fill and density). What the sign-off did not check is
+listed in the integration notes, section Not checked.
 
-Known weaknesses of the bench: the rule for a counter read, increment and clear in one cycle cannot be
-seen at the pins and is not checked; a few mutants survive that were shown not to change any output
-(`runs/mutants.rst`); and the RTL bench run from an all-ones start state (not one of
-sign-off's starts) trips the bank's assertions before reset.
+Known weaknesses: three mutants of the default draw survive, argued in the mutant run record to change
+no output; the counter check stands outside the sign-off's bench, which may not reach inside the
+design, and runs as a project check on the RTL only.
 
 ## Layout of the repository
 
@@ -74,10 +75,11 @@ sign-off's starts) trips the bank's assertions before reset.
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS) |
+| `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS), the kit update, the ECO, the hand-off views |
 | `scripts/` | project checks beside sign-off |
-| `signoff/` | sign-off configuration and limits |
+| `signoff/` | sign-off configurations of the baseline and the ECO and of their extra DRC runs, shared settings, limits and supply feed points |
 | `tools/` | tool commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
+| `tests/` | scan-shift and four-state testbenches, the generated cases, fault generators |
 | `runs/` | run table and run records |
 
 ## Use
@@ -93,8 +95,8 @@ on 8 threads.
 
 `make signoff` rebuilds the baseline and the ECO to GDS, runs the whole sign-off of each into
 `build/signoff/full` and `build/signoff/eco`, and then the project's own checks (`make check-targets
-scan-sim xprop-sim antenna-strict eco-check eco-scan-sim check-models`); it takes about 35 minutes on 8
-threads.
+scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models`); with the layouts
+built it took 29 minutes on 8 threads at `19df250`.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
@@ -103,12 +105,14 @@ the content of its inputs changes. The test cases are regenerated with `python3 
 its GDS under `build/dundee_pur_eco`; `make eco-check` holds it to its targets, and `make signoff`
 signs off both the baseline and the ECO. `make eco-views` writes the ECO's views.
 
-`make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS, LEF,
-a Liberty model for each of the slow, typical and fast corners, netlist, SPEF and both SDC files) and
-checks that every model holds every pin of the LEF (`doc/integration.rst`, `runs/views.rst`);
-`make check-models` compares each model's output arrivals with the flat routed block.
+`make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS,
+netlist, both SDC files, LEF, and a Liberty model and SPEF for each of the slow, typical and fast
+corners) and checks that every model holds every pin of the LEF; `make check-models` compares each
+model's output arrivals and input setup and hold arcs with the flat routed block. `make handoff`
+collects the baseline's and the ECO's views in `build/handoff` with a manifest and the update record.
+The integration notes tell the chip team how to place, power, time and test the block.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
-open tools OpenROAD, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
+open tools OpenROAD, OpenSTA, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
 `SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` (baseline) and of
 `signoff run signoff/dundee_pur_eco.toml` (ECO) counts as signed off.
