@@ -14,43 +14,44 @@ centre.*
 
 ## Status
 
-The baseline and the ECO for the kit update are **signed off** under the current limits: `make
-signoff` at commit `19df250` gave `SIGNOFF PASS` for `signoff/dundee_pur.toml` (30 checks, both
-modes, slow, typical and fast corners) and for `signoff/dundee_pur_eco.toml` (31 checks, on the
-updated kit that `make kit` derives), and every project check passed in the same run (run record
-Closure under the updated limits). The layout is that of commit `04f66ab`; the RTL is frozen at
-`569e2d3`. The ECO replaced all 11,222 banned cells of the routed baseline in place, repaired setup
-and hold on the updated kit and rerouted only the nets of changed cells, moving 23 of the baseline's
-44,596 standard cells.
+**Version 1.0 is released.** The release run built commit `3c98b3d` from a fresh clone with an empty
+build folder: `make signoff` rebuilt the baseline and the ECO from the RTL to GDS, gave `SIGNOFF PASS`
+for both and passed every project check, then `signoff run --release` gave `SIGNOFF PASS` for
+`signoff/dundee_pur.toml` (30 checks, both modes, slow, typical and fast corners) and for
+`signoff/dundee_pur_eco.toml` (31 checks, on the updated kit that `make kit` derives), with nothing
+open, and `make handoff` wrote both view sets with their manifest and update record (run record
+Release 1.0). The RTL is frozen at `569e2d3`. The ECO replaced all 11,222 banned cells of the routed
+baseline in place, repaired setup and hold on the updated kit and rerouted only the nets of changed
+cells, moving 23 of the baseline's 44,596 standard cells.
 
 The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of 2,059.68 x 1,357.02 um
 (2,795,027 um2), fixed from 52% utilization as the design plan derives in section Floorplan.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one crossing per 256 cycles | 256 cycles | sign-off bench, `19df250` |
-| Latency, first hit to last record | 640 cycles | 560 cycles | sign-off bench, `19df250` |
-| Outline, fixed at RTL freeze | 2,940,000 um2 | 2,940,000 um2 (2,100 x 1,400 um) | sign-off goals, `19df250` |
-| Size | about 32,000 cells, at most 48,000 | 34,466 (`NPEAK` = 12); ECO 35,535 | sign-off size, `19df250`; design plan, section Size |
-| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.979 ns | sign-off slack, `19df250` |
-| Setup in `shift` | 0 ns | +18.80 ns | sign-off slack, `19df250` |
-| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.191 ns slow, +0.092 ns fast | sign-off slack, `19df250` |
-| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `19df250` |
-| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.09 ns of the mean clock | sign-off slack and clocks, `19df250` |
-| Static IR drop | 3% per rail (1% for the block) | 0.133%; ECO 0.134% | sign-off ir, `19df250` |
-| Utilization at freeze | 52% | 51.96% | `make check-targets`, `19df250` |
-| Region utilization before the tree | 60% | 56.6% at most (centre) | `make check-floorplan`, `19df250` |
-| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck (baseline and ECO) | sign-off drc, lvs, antenna; `make antenna-strict`, `19df250` |
-| Kit's extra DRC rules | clean | 0 markers (baseline and ECO) | extra-rules runs, `04f66ab` layout |
-| Density | chip's fill | minimum density left to the chip's fill, no maximum broken | density runs, `04f66ab` layout; integration notes |
-| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO) | `make scan-sim eco-scan-sim`, `19df250` |
-| No control output unknown after reset | pass | pass | `make xprop-sim`, `19df250` |
-| Counter read, increment and clear in one cycle | as specified | every counter meets its increments in 3 to 9 reads and writes, no error | `make counter-sim`, `19df250` |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants | sign-off, `19df250`; mutant run record |
-| Setup and hold after the kit update, same limits | 0 ns | setup +0.972 ns, hold +0.077 ns (max and min RC) | ECO sign-off slack, `19df250` |
-| Hold-buffer area before and after the update | recorded | 6,265.1 um2 before, 10,104.4 um2 after | update record (`make handoff`), `19df250` |
-| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.95% of standard cells at their old origin (23 moved) | `make eco-check`, ECO sign-off frozen, `19df250` |
-| Timing models against flat timing | within 10 ps (outputs), 5 ps (input arcs) | 0.3 ps and 0.1 ps at most, six models | `make check-models`, `19df250` |
+| Throughput | one crossing per 256 cycles | 256 cycles | release sign-off bench, `3c98b3d` |
+| Latency, first hit to last record | 640 cycles | 560 cycles | release sign-off bench, `3c98b3d` |
+| Outline, fixed at RTL freeze | 2,940,000 um2 | 2,940,000 um2 (2,100 x 1,400 um) | sign-off goals, `3c98b3d` |
+| Size | about 32,000 cells, at most 48,000 | 34,466 (`NPEAK` = 12); ECO 35,535 | sign-off size, `3c98b3d`; design plan, section Size |
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns, 0.36 ns margin for the kit update | +0.979 ns | sign-off slack, `3c98b3d` |
+| Setup in `shift` | 0 ns | +18.80 ns | sign-off slack, `3c98b3d` |
+| Hold at slow and fast corners, 50 ps uncertainty | 0 ns | +0.191 ns slow, +0.092 ns fast | sign-off slack, `3c98b3d` |
+| Register clock: 0.75 ns uncertainty | in the constraints | sign-off sdc passes | `3c98b3d` |
+| Port budgets (hits 3.3 ns, vertices 4.7 ns, `vtx_ready` 4.7 ns, results 2.9 ns, register port 12.5 ns) | met | all port paths met, port registers within 0.09 ns of the mean clock | sign-off slack and clocks, `3c98b3d` |
+| Static IR drop | 3% per rail (1% for the block) | 0.133%; ECO 0.134% | sign-off ir, `3c98b3d` |
+| Utilization at freeze | 52% | 51.96% | `make check-targets`, `3c98b3d` |
+| Region utilization before the tree | 60% | 56.6% at most (centre) | `make check-floorplan`, `3c98b3d` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck (baseline and ECO) | sign-off drc, lvs, antenna; `make antenna-strict`, `3c98b3d` |
+| Kit's extra DRC rules | clean | 0 markers (baseline and ECO) | extra-rules runs on the released layouts |
+| Density | chip's fill | minimum density left to the chip's fill, no maximum broken | density runs on the released layouts; integration notes |
+| Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO) | `make scan-sim eco-scan-sim`, `3c98b3d` |
+| No control output unknown after reset | pass | pass | `make xprop-sim`, `3c98b3d` |
+| Counter read, increment and clear in one cycle | as specified | every counter meets its increments in 3 to 9 reads and writes, no error | `make counter-sim`, `3c98b3d` |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 mutants | sign-off, `3c98b3d`; mutant run record |
+| Setup and hold after the kit update, same limits | 0 ns | setup +0.972 ns, hold +0.077 ns (max and min RC) | ECO sign-off slack, `3c98b3d` |
+| Hold-buffer area before and after the update | recorded | 6,265.1 um2 before, 10,104.4 um2 after | update record, release run, `3c98b3d` |
+| After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.95% of standard cells at their old origin (23 moved) | `make eco-check`, ECO sign-off frozen, `3c98b3d` |
+| Timing models against flat timing | within 10 ps (outputs), 5 ps (input arcs) | 0.3 ps and 0.1 ps at most, six models | `make check-models`, `3c98b3d` |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
@@ -95,8 +96,8 @@ on 8 threads.
 
 `make signoff` rebuilds the baseline and the ECO to GDS, runs the whole sign-off of each into
 `build/signoff/full` and `build/signoff/eco`, and then the project's own checks (`make check-targets
-scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models`); with the layouts
-built it took 29 minutes on 8 threads at `19df250`.
+scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models`). From an empty
+build folder it took 36 minutes on 8 threads in the release run.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
