@@ -61,3 +61,9 @@ flow_padded,04f66ab,final,1.08,0.00,0.089,0,0,748681,drive-1 buffers and inverte
 signoff_padded,04f66ab,sign-off,0.98,,0.092,,0,748681,SIGNOFF PASS; 30 checks; make signoff; worst setup u_peaklist list to list_peaks; drop 0.13%
 eco_padded,04f66ab,eco route,0.979,,0.150,,0,,11222 banned replaced; 23 moved; 16954 nets to route again; global-route slack
 signoff_eco_padded,04f66ab,sign-off,1.22,,0.088,,0,771940,SIGNOFF PASS; 31 checks; 23 cells moved; 99.95% at old origin; drop 0.13%
+signoff_eco_rc,24c3821,sign-off,0.97,,0.077,,,771940,ECO timing groups only; slow and fast corners with max and min RC of the updated rules
+xdrc_base,5146f66,drc,,,,,0,,extra rules and density on the 04f66ab GDS; 0 markers; only minimum-density rules broken
+xdrc_eco,eaea56e,drc,,,,,0,,extra rules and density on the ECO GDS of 04f66ab; 0 markers; only minimum-density rules broken
+signoff_closure,19df250,sign-off,0.98,,0.092,,0,748681,SIGNOFF PASS both configurations under the updated limits; ECO setup 0.972 hold 0.077; every project check passed
+release_base,3c98b3d,sign-off,0.98,,0.092,,0,748681,release 1.0 from a fresh clone; SIGNOFF PASS --release; 30 checks
+release_eco,3c98b3d,sign-off,0.97,,0.077,,0,771940,release 1.0 from a fresh clone; SIGNOFF PASS --release; 31 checks
