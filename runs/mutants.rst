@@ -64,18 +64,101 @@ and 18 of 20. The default draw is unchanged at 28 of 30 and 19 of 20, with the s
        ``rst_reg_n``, the bound that the interface specification now states. The mutant releases the
        port one edge early, and its first acknowledge rose at edge 8 in ``test=resets``
 
-The other four change no output:
+The other four change no output, and each is now proved equal to the RTL at the smallest unit where
+its argument holds. We read the exact mutations off the draw's mutated netlist, where each mutant is one
+select of the mutant multiplexer, and keep them as patches in ``formal/mutants``:
 
-* ``pur_peaklist.sv:65``, ``rank[j] == r`` stuck at 1 for rank 7 and slot 0. It ORs the odd flag of
-  slot 0 into the bin of the lowest-ranked slot. That slot holds a peak only when all eight slots of a
-  word do, and since no two peaks touch, eight peaks in 16 bins with an odd first one are all odd. The
-  flag is then already set.
-* ``pur_matcher.sv:452``, ``second_valid`` loses its reset. The register feeds only its own next value
-  until the next list's ``load`` clears it, and it is read for a record only after that load.
-* ``pur_bank.sv:154``, ``clear_valid`` and ``fetch_valid`` of bank 0 lose their reset. The units' core
-  reset comes from the reset synchronizer, which holds it for at least two ``clk_core`` edges, and the
-  readout's read enable is reset, so both registers load 0 before the reset ends. ``test=resets`` now
-  resets the core while words 160 to 167, each holding a peak, are read out, and the crossing after
-  the reset has exactly its own record with either mutant too.
+* (a) ``pur_peaklist.sv:65``, ``rank[j] == r`` stuck at 1 for rank 7 and slot 0 (mutant 2). The height
+  keeps its own compare, so only the bin changes: the odd flag of slot 0 is ORed into the bin of rank 7.
+* (b) ``pur_matcher.sv:452``, ``second_valid`` of peak 11 alone (``g_kept[11]``) loses its reset
+  (mutant 19). Each peak's flag is a register of its own.
+* (c) and (d) ``pur_bank.sv:154``, ``clear_valid`` and ``fetch_valid`` of ``u_bank0`` lose their reset
+  (mutants 95 and 98).
 
-These four rest on the arguments above and on the runs named, not on a proof.
+``make mutant-proofs`` (rule in ``tools/mutant_proofs.mk``) runs all four proofs in 9 minutes 45
+seconds on 3 threads. Each proof runs beside a control, a nearby change that does alter an output,
+and the target fails unless every proof passes and every control is found to differ. The lines of
+the two inductions read::
+
+    a: k-induction at depth 10 over 37 assertions: PASS in 246 s
+    a: control, bounded check of the outputs to depth 20: FAIL in 4 s (... list_peaks ... at step 10)
+    b: k-induction at depth 8 over 94 assertions: PASS in 308 s
+    b: control, bounded check of the outputs to depth 8: FAIL in 3 s (... list_take ... at step 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit and inputs
+     - Proof
+     - Time
+     - Control, and where it is found
+   * - (a)
+     - ``pur_peakfind`` and ``pur_peaklist``, every input free
+     - k-induction at depth 10 in sby, 37 assertions
+     - 246 s
+     - the same compare stuck for the height too: ``list_peaks`` at step 10
+   * - (b)
+     - ``pur_matcher`` with its clock gate, every input free (``scan_en`` and later resets included)
+     - k-induction at depth 8 in sby on a global clock, 94 assertions
+     - 308 s
+     - ``state`` loses its reset: ``list_take`` at step 1
+   * - (c)
+     - ``pur_reset_sync`` and ``pur_bank``, ``test_mode`` held at 0, other inputs free
+     - the equivalence check, mode ``reset`` after one tick of reset
+     - 5 s
+     - ``clear_valid`` takes ``ro_active``: ``ro_valid`` at frame 10
+   * - (d)
+     - as (c)
+     - as (c)
+     - 6 s
+     - ``fetch_valid`` takes ``ro_read``: ``ro_valid`` at frame 967
+
+The equivalence check was tried first on all four, each at its unit with a budget of 600 s. It proved
+(c) and (d) but ended without an answer on (a) after 494 s and on (b) after 441 s, in both cases for
+want of a relation between the registers of the two designs. Those two are proved instead on a Yosys
+miter of the RTL and the mutated RTL (``scripts/mutant_miter.py``). The miter holds every register
+of the two copies equal except those that the mutant is allowed to change, for which
+``formal/mutants/a.svh`` and ``b.svh`` state when they may differ. Every input is free in every step,
+an x of the RTL is a free value in each copy, and the only assumption is a reset in the first step.
+The equivalence check's verdicts are kept in ``tools/logs/mutant_proofs.txt``.
+
+Mutant (a)
+~~~~~~~~~~
+
+The earlier argument holds, and it needs no bound on counts from the memories. A slot of a candidate
+word is nonzero exactly when it holds a peak, because a peak must exceed the threshold. Rank 7 is then
+nonzero only when all eight slots are. A peak must be higher than its left neighbour and at least as
+high as its right one, so two neighbours are never both peaks, and eight peaks in 16 bins with an odd
+first one are all odd. Where rank 7 is empty it never passes a list entry, and its bin is never read.
+The peak list alone, with its candidates free, shows the mutant at ``list_peaks`` in 3 steps
+(``a_list_alone`` in ``formal/mutants.toml``), so the proof takes the peak finder along. Every register
+of the two units has a reset, so a reset between clock edges leaves both copies alike, as one at an
+edge does. No test can catch this mutant.
+
+Mutant (b)
+~~~~~~~~~~
+
+The flag can differ from the RTL only from a reset to the next load. In ``IDLE`` the matcher's clock
+gate opens only for a list, and that edge is the load, which clears the flag. The earlier note missed
+that at this edge the stale flag still decides whether the second candidate's distance and vertex are
+kept. They stay equal only because no lane is sorted in ``IDLE`` (``sorted_best_valid`` low), which
+the invariant states. With ``scan_en`` high the gate also opens in ``IDLE``, and the stale flag then
+keeps only its own candidate. The model runs on a global clock with the kit's clock gate as a latch
+(``formal/sg13g2_slgcp_1.v``), so resets and inputs may change between edges. No assumption on the
+environment is needed.
+
+Mutants (c) and (d)
+~~~~~~~~~~~~~~~~~~~
+
+These hold only behind the reset synchronizer in functional mode, which the top gives every unit
+(``formal/pur_bank_synced.sv``). The synchronizer keeps the core reset low for at least two
+``clk_core`` edges after the pin rises, and both registers reload 0 at the first of them. At the bank
+alone the check finds ``ro_valid`` differ (``c_unit``): a reset that falls together with an edge of a
+readout and rises at the next edge leaves ``clear_valid`` with the 1 that it took at the first. In
+test mode the reset pin bypasses the synchronizer, and the check finds the same for (c) with
+``test_mode`` free, while for (d) it gave no answer. The interface specification holds ``test_mode``
+low in functional operation, so we hold it at 0, and no test is added.
+
+Note that the sign-off's own prover stopped at 8 frames on all four, so its mutant check still counts
+them as survivors.
