@@ -331,6 +331,7 @@ early: $(RESULTS)/7_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 include tools/equivalence.mk
+include tools/mutant_proofs.mk
 
 # The picture of the routed design; doc/layout.png is a copy of it.
 $(STAMPS)/image.sum: $(FINAL)/$(TOP).def flow/image.tcl

@@ -64,8 +64,10 @@ obligation (integration notes, section Metal fill and density). What the sign-of
 listed in the integration notes, section Not checked.
 
 Known weaknesses: three mutants of the default draw survive, argued in the mutant run record to change
-no output; the counter check stands outside the sign-off's bench, which may not reach inside the
-design, and runs as a project check on the RTL only.
+no output but not proved; the four survivors of a second draw are proved equal to the RTL at their
+units (`make mutant-proofs`, two by the equivalence check and two by k-induction, where the
+equivalence check gave no answer). The counter check stands outside the sign-off's bench, which may
+not reach inside the design, and runs as a project check on the RTL only.
 
 ## Layout of the repository
 
