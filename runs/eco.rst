@@ -77,7 +77,7 @@ by the count above. Letting a grown cell step one site west where that site was 
 91.9%, but only 87.1% of the cells kept their exact origin, and sign-off counted 5,784 moved. That
 ECO still signed off (setup +1.118 ns, hold +0.068 ns). Because a grown cell must either move or move
 its neighbour, no ECO could keep 90% at their origin from that placement. The baseline was then
-re-placed with a free site east of every drive-1 cell (``runs/freeze_signoff.rst``), and the ECO on it
+re-placed with a free site east of every drive-1 cell (run record Sign-off at the final outline), and the ECO on it
 moves 23 cells.
 
 Sign-off

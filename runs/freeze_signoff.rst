@@ -132,7 +132,7 @@ antenna-strict`` runs a copy of the kit's deck, made at run time, that counts no
 Room for the kit update
 -----------------------
 
-The first ECO on this baseline (``runs/eco.rst``) found a free site east of only 4,634 of the 11,189
+The first ECO on this baseline (run record ECO for the kit update) found a free site east of only 4,634 of the 11,189
 drive-1 buffers and inverters that it grows by one site, and it moved 5,784 cells. Every layout stage
 now pads ``sg13g2_inv_1`` and ``sg13g2_buf_1`` with one site on their east side, which the plan asks
 of the baseline. ``make signoff`` on the re-placed baseline at ``04f66ab`` (RTL unchanged) passed
