@@ -49,6 +49,11 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
 
+# A name in free lets that register differ, or every register of that instance.
+def free(name, entry):
+    return any(name == prefix or name.startswith(prefix + ".") for prefix in entry.get("free", []))
+
+
 def build(work, entry, gold_folder, gate_folder, outputs_only):
     # MITER
     # Every register that both copies name is a port of the miter, so the induction can hold them equal.
@@ -92,7 +97,7 @@ write_json {work}/miter.json
                 continue
             if port_name in outputs:
                 checks.append(f"      assert ({escaped(name)} == {escaped('gate_' + port_name)});")
-            elif not outputs_only and port_name not in entry.get("free", []):
+            elif not outputs_only and not free(port_name, entry):
                 checks.append(f"      assert ({escaped(name)} == {escaped('gate_' + port_name)});")
     connections.append("    .trigger()")
     if not outputs_only and "invariants" in entry:
