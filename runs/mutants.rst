@@ -29,18 +29,92 @@ Caught by added tests
 Survivors that change no output
 -------------------------------
 
-* ``pur_peaklist.sv:140``, bit 7 of ``batch[6]`` at list position 8. It shows only when the seventh
-  highest peak of one readout word has a height of 128 or more, which needs at least 896 pair counts in
-  one crossing against the 256 pairs that a crossing can have. The prover cannot see this bound because
-  it cuts out the memories.
-* ``pur_router.sv:139``, ``group_valid`` loses its reset. The register acts only through the issue
-  window, and the gated pipeline clock ticks five times before the window opens, loading the register
-  from inputs that reset has cleared. This rests on that argument and on a scratch run with a core reset
-  in mid-fill, not on a proof.
-* ``pur_pairgen.sv:250``, ``settings_load`` inverted for the threshold copy. The copy differs only in slot
-  cycle 3, and ``ro_threshold`` takes it at slot cycle 255. A k-induction proof of ``pur_pairgen`` with
-  the mutant beside it passed, and the same proof failed when the threshold was allowed to change
-  mid-slot.
+Three survivors of the default draw can change no output by the arguments below. We read the exact
+mutations off the draw's mutated netlist (mutants 0, 29 and 109), keep them as patches (e) to (g) in
+``formal/mutants`` and tried each from reset at the smallest unit where its argument holds, with the
+machinery of the second draw below. Two are proved. The peak-list mutant differs at its unit and stays
+undecided, so the sign-off still counts all three as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit and inputs
+     - Verdict
+     - Time
+     - Control, and where it is found
+   * - (e) ``pur_peaklist.sv:140``, bit 7 of ``batch[6]`` at list position 8
+     - ``pur_peakfind`` and ``pur_peaklist``, every input free
+     - undecided, the unit differs at ``list_peaks`` in frame 209
+     - 9 s
+     - none, as the unit differs
+   * - (f) ``pur_router.sv:139``, ``group_valid`` loses its reset
+     - ``pur_pairgen`` and ``pur_router`` with the pipeline clock gate, every input free (``scan_en``
+       and later resets included)
+     - proved, the equivalence check in mode ``reset`` after one tick of reset
+     - 6 s
+     - ``sequence_active`` loses its reset: ``read_index_a`` at frame 4
+   * - (g) ``pur_pairgen.sv:250``, ``settings_load`` inverted for the threshold copy
+     - ``pur_pairgen`` with a model of the active threshold, every other input free
+     - proved, as (f)
+     - 13 s
+     - the copy taken at ``slot_start``: ``ro_threshold`` at frame 1136
+
+Mutant (e)
+~~~~~~~~~~
+
+The mutant shows only when the seventh highest candidate of one readout word has a height of 128 or
+more, whether or not it lands at list position 8. At the unit the readout words are free, and the equivalence check finds
+``list_peaks`` differ in frame 209 (NOT-EQUIVALENT in 9 s). Its witness feeds a word whose eight
+candidates are 254 and 255 high. That word cannot reach the peak finder in the block: seven peaks of
+128 need 896 counts in one histogram, and a crossing adds at most 256 pairs (16 hits an arm) to a
+histogram that its readout clears. The bound lies in the contents of the histogram memories, which no
+register of the unit holds.
+
+To locate the gap we ran the same check with the readout words limited to at most two bins of 128 or
+more (``formal/pur_peaks_bounded.sv``, ``e_bounded``), as three such bins would already need 384
+counts. It passed in 333 s, and the control (bit 0 of the same term inverted) differs at ``list_peaks``
+in frame 24. The bound is assumed there, not proved, so this is no proof of (e).
+
+A proof would need the core from the two ingress units to the peak list: the hit counts, the pair
+generator's pair count, the binner, the router's increments and the four banks with their memory
+contents as state. Its invariant would state that the counts of the copy being filled sum to no more
+than the pairs that its crossing has accounted, and that a readout leaves every word at zero. The
+equivalence check cuts the memory macros out and compares them at their pins, and the miter's
+invariants relate registers one by one, so neither can carry a sum over the 64 Kibit of the banks. No
+test can catch this mutant either.
+
+Mutant (f)
+~~~~~~~~~~
+
+The router loads ``group_valid`` only on the pipeline clock and reads it only through ``issue``, which
+needs ``fill_window``. After a reset the pair generator sweeps with ``pipe_on`` and ``fill_window``
+low. In every crossing ``pipe_on`` rises at slot cycle 15 and ``fill_window`` at 20, and ``stall``
+needs ``fill_window``, so the gated clock ticks five times before the window opens and its first tick
+loads both copies alike. The unit holds both ends of that argument, so no assumption on the
+environment is needed. At the router alone with its pipeline clock free (``f_router_alone``) the check
+finds ``stall`` differ in frame 3. The control is a register of the same clock that is read at its
+first tick, where the stale value does show. In a scratch copy whose ``pipe_on`` rises with the window,
+with ``scan_en`` held low, the check finds ``stall`` of the mutant differ in frame 644, so the proof
+does rest on the five ticks.
+
+Mutant (g)
+~~~~~~~~~~
+
+The copy of the RTL takes ``threshold`` at the edge that ends slot cycle 3, and the mutant's copy takes
+it at every other edge, so the two differ only in slot cycle 3 while the threshold holds. ``ro_threshold`` takes the
+copy at the end of slot cycle 255. At the pair generator alone with ``threshold`` free
+(``g_pairgen_alone``) the check finds ``ro_threshold`` differ in frame 1126, so the unit carries the
+register block's active threshold as a model (``formal/pur_pairgen_settings.sv``). The model is 2 after
+reset and loads a free value in a free choice of ``slot_start`` cycles, because the register block loads
+its active set only when a commit applies, and a commit applies only in a ``slot_start`` cycle. That
+premise is proved on ``pur_regs`` itself (``formal/pur_regs_threshold.sv``, ``g_settings``): a monitor
+flags any change of ``threshold`` at a ``clk_core`` edge that does not end a ``slot_start`` cycle, and
+the miter of the monitor against a constant 0 passes k-induction at depth 4 with both clocks and both
+resets free (1 assertion, 1 s). Its control, the active set loading at a register write as well, is
+flagged at step 6 of a bounded check to depth 8. The line of that run reads::
+
+    g_settings: k-induction at depth 4 over 1 assertions: PASS in 1 s
 
 Second draw
 -----------
@@ -75,8 +149,9 @@ select of the mutant multiplexer, and keep them as patches in ``formal/mutants``
 * (c) and (d) ``pur_bank.sv:154``, ``clear_valid`` and ``fetch_valid`` of ``u_bank0`` lose their reset
   (mutants 95 and 98).
 
-``make mutant-proofs`` (rule in ``tools/mutant_proofs.mk``) runs all four proofs in 9 minutes 45
-seconds on 3 threads. Each proof runs beside a control, a nearby change that does alter an output,
+``make mutant-proofs`` (rule in ``tools/mutant_proofs.mk``) runs these four proofs, those of (f) and
+(g) above and the premise of (g) in 10 minutes 5 seconds on 3 threads, nearly all of it in the
+inductions of (a) and (b). Each proof runs beside a control, a nearby change that does alter an output,
 and the target fails unless every proof passes and every control is found to differ. The lines of
 the two inductions read::
 

@@ -63,11 +63,13 @@ Open: nothing of the requirements' targets. The metal fill, and so the density r
 obligation (integration notes, section Metal fill and density). What the sign-off did not check is
 listed in the integration notes, section Not checked.
 
-Known weaknesses: three mutants of the default draw survive, argued in the mutant run record to change
-no output but not proved; the four survivors of a second draw are proved equal to the RTL at their
-units (`make mutant-proofs`, two by the equivalence check and two by k-induction, where the
-equivalence check gave no answer). The counter check stands outside the sign-off's bench, which may
-not reach inside the design, and runs as a project check on the RTL only.
+Known weaknesses: three mutants of the default draw survive. Two of them are proved equal to the RTL
+from reset at their units, and the third, in the peak list, stays undecided, since its argument rests
+on a bound on the histogram counts that only the memories hold (mutant run record). The four
+survivors of a second draw are proved equal to the RTL at their units. `make mutant-proofs` runs all
+of these proofs, by the equivalence check and, where it gave no answer, by k-induction. The counter
+check stands outside the sign-off's bench, which may not reach inside the design, and runs as a
+project check on the RTL only.
 
 ## Layout of the repository
 
