@@ -6,6 +6,7 @@ source [file dirname [info script]]/load.tcl
 # capacity, so that it spreads cells where the wires will crowd.
 source [file dirname [info script]]/routing_layers.tcl
 global_placement -incremental -density 0.65
+source [file dirname [info script]]/spares.tcl
 
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. Inputs under case analysis (scan_en, test_mode) get

@@ -359,11 +359,27 @@ proc clock_of {inst} {
     return ""
 }
 
+# Spare flip-flops stay out of the chains and the clock tree: every input but the reset on a tie-low cell.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {![string match spare_* [$inst getName]]} {
         dict set scan_flops $inst 0
+        continue
     }
+    incr spare_flops
+    foreach pin {D SCD SCE CLK} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "" : [lsearch -inline -regexp [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : ""}}] .]}]
+        if {$driver ne "sg13g2_tielo" || [llength [$net getBTerms]]} {
+            fail "spare [$inst getName] takes $pin from [expr {$driver eq "" ? "no tie cell" : $driver}]"
+        }
+    }
+}
+if {$spare_flops} {
+    pass "$spare_flops spare flip-flops tied off, out of the chains and the clock tree"
 }
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -127,8 +127,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend plusargs "+chain_length$chain=$length"
 }
 
+# Spare flip-flops stay off the chains until a change connects one.
 set unchained 0
+set spares 0
 dict for {name master} $master_of {
+    if {[string match {spare_*} [string trimleft $name \\]]} {
+        if {[is_scan_flop $name]} {
+            incr spares
+        }
+        continue
+    }
     if {[is_scan_flop $name] && ![dict exists $chained $name]} {
         if {$unchained < 5} {
             puts "FAIL [string trimleft $name \\] is on no chain"
@@ -147,4 +155,4 @@ close $handle
 if {$failures} {
     exit 1
 }
-puts "[dict size $chained] cells on $chain_count chains from $netlist"
+puts "[dict size $chained] cells on $chain_count chains from $netlist, $spares spare flip-flops off them"

@@ -94,13 +94,20 @@ if {![dict size $sinks]} {
     fail "scan_en reaches no scan-enable or clock-gate pin"
 }
 
-# Every scan-enable pin of the netlist must hang on the tree.
+# Every scan-enable pin of the netlist must hang on the tree, except those of the spare flip-flops,
+# which stay tied off until a change connects one.
 set enable_pins [get_pins -quiet */SCE]
+set spares 0
 set cut [lmap pin $enable_pins {
     if {[dict exists $sinks [get_full_name $pin]]} continue
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     get_full_name $pin
 }]
-puts "scan_en reaches [expr {[llength $enable_pins] - [llength $cut]}] of the [llength $enable_pins] SCE pins in the netlist"
+puts "scan_en reaches [expr {[llength $enable_pins] - [llength $cut] - $spares}] of the\
+    [expr {[llength $enable_pins] - $spares}] SCE pins in the netlist, besides $spares of spare flip-flops"
 if {[llength $cut]} {
     fail "[llength $cut] SCE pins are not driven from scan_en: [lrange $cut 0 9]"
 }
