@@ -2,6 +2,8 @@ source [file dirname [info script]]/load.tcl
 
 set reports $::env(REPORTS)
 
+source [file dirname [info script]]/decap.tcl
+
 # DETAILED ROUTE
 # The router cures antenna violations at its end, with bridges on a higher layer.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)

@@ -89,6 +89,17 @@ def main():
           f"{100 * KEPT_LIMIT:.0f}%); {same_origin} ({100 * same_origin / standard:.2f}%) at their old origin")
     failed |= share < KEPT_LIMIT
 
+    # SPARE AND DECAP CELLS
+    # Counted apart: the ECO may use a spare or clear a decap cell for a repair buffer, and says so here.
+    for kind, prefix in (("spare", "spare_"), ("decap", "decap_")):
+        names = [name for name in start if name.startswith(prefix)]
+        kept_here = sum(1 for name in names if name in eco and eco[name] == start[name])
+        removed = sum(1 for name in names if name not in eco)
+        changed = sum(1 for name in names if name in eco and eco[name][0] != start[name][0])
+        moved = len(names) - kept_here - removed - changed
+        print(f"{kind} cells: {len(names)} in the baseline, {kept_here} kept, {moved} moved, "
+              f"{changed} changed master, {removed} removed")
+
     print(f"eco check: {'fail' if failed else 'pass'}")
     return 1 if failed else 0
 
