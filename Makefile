@@ -96,7 +96,7 @@ $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
 
 $(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/routing_layers.tcl \
-    flow/place.tcl flow/shift_report.tcl constraints/shift.sdc
+    flow/spares.tcl flow/place.tcl flow/shift_report.tcl constraints/shift.sdc
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
 	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)
@@ -123,7 +123,8 @@ $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 # extraction finds open.
 OPEN_NETS_CHECK = $(OPENROAD) flow/open_nets.tcl
 
-$(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb flow/load.tcl flow/route.tcl flow/open_nets.tcl
+$(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb $(RESULTS)/1_floorplan.def flow/load.tcl flow/decap.tcl flow/route.tcl \
+    flow/open_nets.tcl
 $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(TREE_ENV))
 
@@ -321,6 +322,23 @@ $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wra
 	@echo "$* model:"
 	python3 scripts/compare_models.py compare $@_flat.txt $@_model.txt $@_flat_inputs.txt $@_model_inputs.txt
 
+# Setup and hold of scan_en switching between shift and capture, from the port into every scan-enable
+# pin, for the baseline and the ECO at the slow and the fast corner. Every run goes on after a failure,
+# and the target fails if any failed.
+SCAN_ENABLE := $(BUILD)/scan_enable
+scan_enable_run = TIMING_LIBS="$(5)" NETLIST=$(2) SPEF=$(3) CORNER=$(4) \
+	    $(STA) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE)/$(1).log 2>&1 || status=1; \
+	echo "$(1):"; grep -e '^FAIL' -e '^setup' -e '^hold' -e '^SCAN ENABLE' $(SCAN_ENABLE)/$(1).log || tail -5 $(SCAN_ENABLE)/$(1).log;
+.PHONY: scan-enable-timing
+
+scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib)
+	@mkdir -p $(SCAN_ENABLE); status=0; \
+	$(call scan_enable_run,base_slow,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_slow.spef,slow,$(SLOW_LIBS)) \
+	$(call scan_enable_run,base_fast,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_fast.spef,fast,$(FAST_LIBS)) \
+	$(call scan_enable_run,eco_slow,$(ECO)/final/$(TOP).v,$(ECO_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
+	$(call scan_enable_run,eco_fast,$(ECO)/final/$(TOP).v,$(ECO_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
+	exit $$status
+
 # CHECKS AND VIEWS
 # CHECK_DEF names another layout, such as a scratch copy with a fault put in, to see the check fail.
 CHECK_DEF ?= $(RESULTS)/7_place.def
@@ -337,6 +355,11 @@ include tools/mutant_proofs.mk
 $(STAMPS)/image.sum: $(FINAL)/$(TOP).def flow/image.tcl
 $(BUILD)/layout.png: $(STAMPS)/image.sum
 	IN_DEF=$(FINAL)/$(TOP).def IMAGE=$@ LEFS="$(LEFS)" $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
+
+# The spare groups and the decap over the floorplan; doc/spares_decap.png is a copy of it.
+.PHONY: spare-decap-map
+spare-decap-map: $(FINAL)/$(TOP).def
+	python3 scripts/spare_decap_map.py $< $(BUILD)/spares_decap.png $(LEFS)
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, then the flow through placement with its own checks, the early sign-off of
@@ -407,12 +430,23 @@ antenna-strict: $(ANTENNA_GDS)
 # project's own checks. More checks join by name in PROJECT_CHECKS. Every part runs, and any failing
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
+    scan-enable-timing current-density
 project-checks: $(PROJECT_CHECKS)
 
 .PHONY: eco-scan-sim
 eco-scan-sim: $(ECO)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/final/$(TOP).v VERIFY=$(ECO)/verify
+
+# Current density of every grid segment and via in both drop analyses, against each layout's own kit
+.PHONY: current-density
+current-density:
+	status=0; \
+	python3 scripts/check_current_density.py --def $(FINAL)/$(TOP).def --lef $(LEFS) \
+	    --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	python3 scripts/check_current_density.py --def $(ECO)/final/$(TOP).def --lef $(ECO_LEFS) \
+	    --current $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	exit $$status
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
 # points are generated from the final DEF and committed.
@@ -439,6 +473,17 @@ handoff: views eco-views
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \
 	    --base-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
 	    --eco-summary $(ECO)/reports/eco_summary.txt
+
+# The capacitance of the decap cells and of the cells' own static load between the rails, by AC
+# simulation of the kit's cell netlists, which the design plan's decap figure rests on
+.PHONY: decap-capacitance
+decap-capacitance:
+	python3 scripts/decap_capacitance.py --build build/decap --netlist $(FINAL)/$(TOP).v
+
+# The spare cell table, generated from the routed layout and committed.
+.PHONY: spare-table
+spare-table: $(FINAL)/$(TOP).def
+	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst
 
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table
