@@ -362,6 +362,7 @@ proc clock_of {inst} {
 # Spare flip-flops stay out of the chains and the clock tree: every input but the reset on a tie-low cell.
 set scan_flops {}
 set spare_flops 0
+set loose_spares 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
     if {![string match spare_* [$inst getName]]} {
@@ -375,10 +376,11 @@ foreach inst [$block getInsts] {
             expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : ""}}] .]}]
         if {$driver ne "sg13g2_tielo" || [llength [$net getBTerms]]} {
             fail "spare [$inst getName] takes $pin from [expr {$driver eq "" ? "no tie cell" : $driver}]"
+            incr loose_spares
         }
     }
 }
-if {$spare_flops} {
+if {$spare_flops && !$loose_spares} {
     pass "$spare_flops spare flip-flops tied off, out of the chains and the clock tree"
 }
 set lengths {}
