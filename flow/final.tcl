@@ -6,8 +6,7 @@ set final $::env(FINAL)
 file mkdir $final
 
 # FILL
-# Plain fill cells only. The decap went in before detailed routing, since decap placed around finished
-# wires breaks Metal1 spacing (M1.b) beside some cells.
+# Plain fill cells only. The decap went in before detailed routing, so that the router kept clear of it.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

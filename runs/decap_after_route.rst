@@ -127,10 +127,29 @@ landing, patch or Metal1 wire that it would put into a free site is kept at spac
 cell spacing is the same either way, since it is fixed by the cell layouts. We could not reproduce the
 marker on this block. It needs a router that puts Metal1 into free sites, which this one did not.
 
+Decap in every gap
+------------------
+
+Since ``fill_8`` took the 8-site gaps above, we repeated the run with decap filling every gap that it
+fits, the rest taking ``fill_2`` and ``fill_1``::
+
+   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+This placed 90,777 decap cells on the same 1.0 route, about twice what the 1.1 flow inserts. The GDS
+was streamed as before and the sign-off's own ``drc`` check ran on it, by a scratch configuration with
+the baseline's settings and only the layout files changed, with ``--only drc``::
+
+   PASS  drc          3 of 3 items passed, 528 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+So neither the kit's deck nor the sign-off finds M1.b, or any other rule, with decap placed after
+routing on this block. The 1.1 flow inserts decap before detailed routing all the same, since that
+keeps any Metal1 of the router clear of it at no cost, and its routed layout is signed off in the
+release 1.1 run record.
+
 Not run
 -------
 
 * The kit's extra rules, density and antenna decks on the decap GDS, and LVS of it.
-* The flow with decap inserted before detailed routing, whose routed result is not checked here.
 * The main deck on the plain-fill GDS, which passed at the release's sign-off.
 * Timing and static drop with decap, which no part of this run changes.
