@@ -276,6 +276,70 @@ pins. Metal5 horizontal stripes over the macros reach their Metal4 ``VDD!``, ``V
 pins and cross the spines where the drop needs them. ``VDDARRAY!`` is on ``VDD``. TopMetal2 belongs to
 the chip, which feeds the grid with its TopMetal2 straps. Static IR drop is held to 3% on each rail.
 
+Decoupling capacitance
+----------------------
+
+The rails need enough capacitance on the die to supply one core clock cycle's charge with a small
+droop, since the package cannot follow a current step within 7.3 ns. We size the decap from the
+workload's power at the typical corner (49.50 mW in the release 1.0 sign-off) and allow the charge of
+a whole cycle to droop the rails by at most 10% of VDD:
+
+* Charge of one cycle: ``Q = P / (VDD f) = 49.50 mW / (1.2 V x 137.5 MHz) = 0.300 nC``.
+* Droop allowed: 10% of 1.2 V, 120 mV, so the rails need ``0.300 nC / 0.120 V = 2.50 nF``.
+* The cells give at most 406 pF between the rails when all are static (each master simulated at its
+  static inputs, ``scripts/decap_capacitance.py``). A cycle switches ``P / (VDD^2 f) = 250 pF`` at the
+  workload, which we take off in full, so the cells count for 156 pF.
+* The N-well junction adds about 225 pF, estimated from the kit's well-diode values over 1.07 mm2 of
+  well and 525,000 um of well edge.
+* The eight macros give about 550 pF, estimated from one simulated bit cell, the macro's own fill
+  capacitors and its periphery's gate area (69 pF a macro).
+* Together these give about 930 pF, so the decap must add about 1,570 pF.
+
+``sg13g2_decap_8`` gives 35.5 fF (5.07 fF a site) and ``sg13g2_decap_4`` 17.9 fF at 1.2 V, from AC
+simulation of the kit's netlists with its typical models. 1,570 pF is about 44,000 ``decap_8`` cells
+or 310,000 sites, half of the roughly 630,000 free sites after global routing. Decap goes in before
+detailed routing, so that the router sees it:
+
+* Each region gets decap in proportion to the cell area that it holds, since the charge is drawn
+  there, but never more than 70% of its free sites. What a full region cannot take goes to the others.
+* Within a region the decap is spread over every gap in pieces of 32 sites.
+* The sites east and west of each drive-1 buffer and inverter stay free, so that the ECO's drive-2
+  replacements keep their places. At least 30% of every region's other free sites stay free for the
+  ECO's repair buffers, which took about 2,100 sites in all in release 1.0.
+
+The leakage of the decap cells is about 0.8 nW each at the typical corner, some 40 uW in all. The
+placed capacitance by region is in the route stage's decap report and the release 1.1 run record.
+
+Spare cells
+-----------
+
+A late functional change must be possible in the metal layers alone, so the baseline carries groups of
+spare gates. We size them from two rules: spare gates make up 1% to 2% of the logic cells, and every
+register lies within about 100 um of a group, so that a change's new wires stay short.
+
+* Reach sets the number of groups. The rows outside the macro stacks cover 1.98 mm2. A group
+  reaches a disc of 100 um radius (31,400 um2), and discs overlap at about 83% efficiency, so at least
+  about 76 groups are needed. The flow places 64 groups by k-means over the registers' places after
+  global placement, which puts them where logic is dense, and adds a group on the register that reaches
+  most of those still out of reach until none is left. This gave 83 groups.
+* The logic budget sets the size of a group. At 34,466 logic cells, 2% allows 689 spare gates, about 8
+  a group. A group holds what a change of a few gates needs: ``nand2_1``, ``nor2_1``, an AND-OR
+  (``a21oi_1``) in even groups or an OR-AND (``o21ai_1``) in odd ones, ``mux2_1``, ``inv_2``, ``buf_2``
+  and two ``sdfrbpq_1``. 83 groups then hold 664 spare gates, 1.9% of the logic cells.
+* The kit has no scan flip-flop without a reset. A spare flip-flop with ``RESET_B`` left on its tie-high
+  cell is one without a reset, and one whose ``RESET_B`` is moved to a reset net is one with it.
+* Every input is tied through tie cells of the group's own, each loaded with at most 8 pins, the
+  kit's fanout limit: four tie cells a group, 332 in all. Outputs stay open.
+* Every master is one that the kit update keeps, so the ECO leaves the spares as they are. No
+  four-input multiplexer, delay cell or drive-1 buffer or inverter is used.
+* Spare flip-flops take ``D``, ``SCD``, ``SCE`` and ``CLK`` from a tie-low cell. They are in no chain and
+  on no clock net, and the scan checks count them apart. The gates and their ties are ``dont_touch``
+  so that no repair step uses them. The flip-flops are not, because the clock tree builder stops on a
+  ``dont_touch`` flip-flop.
+
+The placed groups are listed in the spare cell table, which ``make spare-table`` generates from the
+routed layout. The integration notes say how a change uses them.
+
 Timing budgets
 --------------
 

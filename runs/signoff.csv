@@ -1,31 +1,31 @@
 name,figure,value
 dundee_pur,bench_crossing_cycles,256
 dundee_pur,bench_latency_cycles,560
-dundee_pur,cell_area_um2,748681
+dundee_pur,cell_area_um2,769454
 dundee_pur,core_area_um2,2.79503e+06
 dundee_pur,die_area_um2,2.94e+06
 dundee_pur,excepted_endpoints,8792
 dundee_pur,exceptions,12
-dundee_pur,hold_slack_ns,0.092133
+dundee_pur,hold_slack_ns,0.074005
 dundee_pur,max_delays_ns,47.2727
 dundee_pur,period_ns,7.2727
-dundee_pur,power_mw,49.4981
-dundee_pur,setup_slack_ns,0.979342
+dundee_pur,power_mw,50.0238
+dundee_pur,setup_slack_ns,0.859529
 dundee_pur,synth_cells,37028
 dundee_pur,timed_endpoints,33380
-dundee_pur,wire_length_um,2.49141e+06
+dundee_pur,wire_length_um,2.50796e+06
 dundee_pur_eco,bench_crossing_cycles,256
 dundee_pur_eco,bench_latency_cycles,560
-dundee_pur_eco,cell_area_um2,771940
+dundee_pur_eco,cell_area_um2,791842
 dundee_pur_eco,core_area_um2,2.79503e+06
 dundee_pur_eco,die_area_um2,2.94e+06
 dundee_pur_eco,excepted_endpoints,8792
 dundee_pur_eco,exceptions,12
-dundee_pur_eco,hold_slack_ns,0.076834
+dundee_pur_eco,hold_slack_ns,0.068763
 dundee_pur_eco,max_delays_ns,47.2727
 dundee_pur_eco,period_ns,7.2727
-dundee_pur_eco,power_mw,49.8914
-dundee_pur_eco,setup_slack_ns,0.971855
+dundee_pur_eco,power_mw,50.4253
+dundee_pur_eco,setup_slack_ns,0.770286
 dundee_pur_eco,synth_cells,37902
 dundee_pur_eco,timed_endpoints,33380
-dundee_pur_eco,wire_length_um,2.51671e+06
+dundee_pur_eco,wire_length_um,2.5354e+06
