@@ -103,3 +103,47 @@ The first ECO sign-off failed in six checks, none of them in the layout:
 The ECO's timing models are compared with flat timing by ``make check-models``, and the kit's extra
 DRC rules and density ran on its GDS (run records Hand-off views and Closure under the updated
 limits).
+
+Spare cells and decap (release 1.1)
+-----------------------------------
+
+Release 1.1 adds 83 spare gate groups (996 cells with their ties) after global placement and 49,279
+decap cells before detailed routing, and the ECO runs on that baseline unchanged. Every spare master
+is one that the update keeps, and the decap cells are held in place like every other baseline cell,
+so the ECO's own check gives::
+
+   pass placement kept: 45872 of 45901 standard cells (99.94%, at least 90%); 45865 (99.92%) at their old origin
+   spare cells: 996 in the baseline, 996 kept, 0 moved, 0 changed master, 0 removed
+   decap cells: 49279 in the baseline, 49279 kept, 0 moved, 0 changed master, 0 removed
+
+The decap counts apart from the standard cells, as fill does. The decap took away most of the free
+sites west of the drive-1 cells that had no free site east, and there the replacement can no longer
+step west over its old sites. The first decap layout kept only the east site free, and the ECO moved
+112 cells (29 of them grown over their old sites), against 23 in release 1.0. With the west site kept
+free as well it moved 36 (7 grown over their old sites) and removed none. The repair buffers found
+room in the 30% of free sites that the decap leaves in every region, and the hold-buffer area went
+from 8,446.0 um2 to 11,300.1 um2 on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Baseline
+     - Decap cells
+     - Moved by the ECO
+     - Of these grown over their old sites
+     - Removed
+   * - Release 1.0, fill only
+     - 0
+     - 23
+     - 
+     - 0
+   * - Decap, east site kept
+     - 46,165
+     - 112
+     - 29
+     - 0
+   * - Decap, east and west sites kept (1.1)
+     - 49,279
+     - 36
+     - 7
+     - 0

@@ -67,3 +67,8 @@ xdrc_eco,eaea56e,drc,,,,,0,,extra rules and density on the ECO GDS of 04f66ab; 0
 signoff_closure,19df250,sign-off,0.98,,0.092,,0,748681,SIGNOFF PASS both configurations under the updated limits; ECO setup 0.972 hold 0.077; every project check passed
 release_base,3c98b3d,sign-off,0.98,,0.092,,0,748681,release 1.0 from a fresh clone; SIGNOFF PASS --release; 30 checks
 release_eco,3c98b3d,sign-off,0.97,,0.077,,0,771940,release 1.0 from a fresh clone; SIGNOFF PASS --release; 31 checks
+spares_decap_first,41e2e25,sign-off,0.86,,0.074,,0,769454,working copy: 83 spare groups and 46165 decap with only the east site of drive-1 cells kept; SIGNOFF PASS but for the record check; ECO moved 112 cells
+spares_decap,da01a2d,sign-off,0.86,,0.074,1,0,769454,83 spare groups and 49279 decap (1541.9 pF) with east and west sites kept; SIGNOFF PASS with --record; every project check passed; ECO moved 36 cells
+spares_decap_eco,da01a2d,sign-off,0.77,,0.069,,0,791842,ECO of the 1.1 baseline; SIGNOFF PASS with --record; spare and decap cells all kept
+decap_after_route,8c64c33,drc,,,,,0,,decap_8/decap_4 placed after routing on the 1.0 route; Metal1 table and main deck 0 markers (plain fill 0); seeded 0.1 um shift gives 1 M1.b; nearest decap Metal1 0.235 um to and2_1
+decap_every_gap,1bb2318,drc,,,,,0,,90777 decap placed after routing on the 1.0 route; sign-off drc check 0 markers
