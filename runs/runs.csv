@@ -72,3 +72,5 @@ spares_decap,da01a2d,sign-off,0.86,,0.074,1,0,769454,83 spare groups and 49279 d
 spares_decap_eco,da01a2d,sign-off,0.77,,0.069,,0,791842,ECO of the 1.1 baseline; SIGNOFF PASS with --record; spare and decap cells all kept
 decap_after_route,8c64c33,drc,,,,,0,,decap_8/decap_4 placed after routing on the 1.0 route; Metal1 table and main deck 0 markers (plain fill 0); seeded 0.1 um shift gives 1 M1.b; nearest decap Metal1 0.235 um to and2_1
 decap_every_gap,1bb2318,drc,,,,,0,,90777 decap placed after routing on the 1.0 route; sign-off drc check 0 markers
+xdrc_base_1_1,da01a2d,drc,,,,,0,,extra rules and density on the 1.1 baseline GDS; 0 markers; 11 minimum-density rules broken (Activ now 35.40%)
+xdrc_eco_1_1,da01a2d,drc,,,,,0,,extra rules and density on the 1.1 ECO GDS; 0 markers; 11 minimum-density rules broken
