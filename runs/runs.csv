@@ -74,3 +74,5 @@ decap_after_route,8c64c33,drc,,,,,0,,decap_8/decap_4 placed after routing on the
 decap_every_gap,1bb2318,drc,,,,,0,,90777 decap placed after routing on the 1.0 route; sign-off drc check 0 markers
 xdrc_base_1_1,da01a2d,drc,,,,,0,,extra rules and density on the 1.1 baseline GDS; 0 markers; 11 minimum-density rules broken (Activ now 35.40%)
 xdrc_eco_1_1,da01a2d,drc,,,,,0,,extra rules and density on the 1.1 ECO GDS; 0 markers; 11 minimum-density rules broken
+release_base_1_1,da01a2d,sign-off,0.86,,0.074,1,0,769454,release 1.1 from a fresh clone; SIGNOFF PASS --release; 30 checks; every project check passed
+release_eco_1_1,da01a2d,sign-off,0.77,,0.069,,0,791842,release 1.1 from a fresh clone; SIGNOFF PASS --release; 31 checks; 36 cells moved
