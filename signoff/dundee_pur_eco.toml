@@ -1,4 +1,5 @@
 include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/dundee_pur_eco/synth/dundee_pur.v"
