@@ -224,6 +224,58 @@ eco-check: $(ECO_DEF)
 	python3 scripts/check_eco.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
 	    --start $(START_DEF) --eco $(ECO_DEF)
 
+# METAL REVISION 1
+# The revision's RTL, bench and model are the frozen sources with the patches of eco/rev1 applied, in a
+# copy that also holds the test cases of the patched model and a design file of its own.
+REV1 := build/dundee_pur_rev1
+REV1_SRC := $(REV1)/src
+REV1_PATCHES := $(sort $(wildcard eco/rev1/*.patch))
+REV1_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex)
+REV1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV1)/design.json"))["files"]))')
+.PHONY: rev1-source
+
+$(STAMPS)/rev1_source.sum: $(REV1_COPIED) $(REV1_PATCHES) scripts/revision_design.py
+$(REV1)/design.json: $(STAMPS)/rev1_source.sum
+	rm -rf $(REV1_SRC)
+	mkdir -p $(REV1_SRC)
+	cp --parents $(REV1_COPIED) $(REV1_SRC)/
+	for patch in $(REV1_PATCHES); do patch -s -p1 -d $(REV1_SRC) < $$patch || exit 1; done
+	cd $(REV1_SRC) && python3 -m model.gen_cases > ../gen_cases.log
+	python3 scripts/revision_design.py $(REV1_SRC) $@
+rev1-source: $(REV1)/design.json
+
+# The patched RTL synthesized on the updated kit is the revision's reference for equivalence.
+$(STAMPS)/rev1_synth.sum: $(RTL_FILES) $(filter %rtl.patch,$(REV1_PATCHES)) tools/synth.tcl tools/check_log.sh $(SDC) $(KIT_ECO)/setRC.tcl
+$(REV1)/synth/$(TOP).v: $(STAMPS)/rev1_synth.sum $(REV1)/design.json
+	@mkdir -p $(REV1)/logs
+	SYNTH_DIR=$(REV1)/synth TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef SLOW_LIB=$(KIT_ECO)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) SYNTH_SDC=$(SDC) RTL_FILES="$(REV1_RTL)" $(SYNTHESIZE) > $(REV1)/logs/synth.log 2>&1 \
+	    || { tail -40 $(REV1)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(REV1)/logs/synth.log
+
+# The change itself: spare cells of the routed 1.1 updated-kit layout rewired, with fill and decap in
+# place, and only the changed nets routed again
+REV1_ENV = RESULTS=$(REV1)/layout REPORTS=$(REV1)/reports FINAL=$(REV1)/final PLATFORM_DIR=$(KIT_ECO) \
+    SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LEFS="$(ECO_LEFS)" MODES="$(MODES)" CLOCK_TREE_BUILT=1
+.PHONY: rev1 rev1-gds
+
+$(STAMPS)/rev1.sum: $(ECO)/final/$(TOP).def $(KIT_ECO)/setRC.tcl flow/load.tcl flow/reports.tcl flow/routing_layers.tcl \
+    flow/rev1.tcl flow/open_nets.tcl $(SDC) constraints/shift.sdc
+$(REV1)/final/$(TOP).def: $(STAMPS)/rev1.sum
+	@mkdir -p $(REV1)/layout $(REV1)/reports $(REV1)/logs
+	@echo rev1
+	$(REV1_ENV) IN_DB=$(ECO)/layout/11_fill.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(LAYOUT) flow/rev1.tcl \
+	    > $(REV1)/logs/rev1.log 2>&1 || { tail -40 $(REV1)/logs/rev1.log; exit 1; }
+	$(REV1_ENV) DEF=$@ OPEN_NETS=$(REV1)/reports/final_open_nets.txt $(OPEN_NETS_CHECK) > $(REV1)/logs/final_open_nets.log 2>&1 \
+	    || { tail -25 $(REV1)/logs/final_open_nets.log; exit 1; }
+rev1: $(REV1)/final/$(TOP).def
+
+$(STAMPS)/rev1_gds.sum: $(REV1)/final/$(TOP).def flow/gds.py
+$(REV1)/final/$(TOP).gds: $(STAMPS)/rev1_gds.sum
+	$(KLAYOUT) -rd def_file=$(REV1)/final/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
+	    -rd lef="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(REV1)/logs/gds.log 2>&1 || { tail $(REV1)/logs/gds.log; exit 1; }
+rev1-gds: $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v
+
 # HAND-OFF VIEWS
 # The routed design's GDS and netlist, its constraints with their reference pins written out, its
 # abstract LEF, and a Liberty model and SPEF for each corner, each written in a session of its own from
