@@ -339,6 +339,30 @@ eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TO
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
 	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
 
+# The metal revision's views, on the updated kit
+REV1_VIEWS := $(REV1)/views
+.PHONY: rev1-views
+
+$(STAMPS)/rev1_views.sum: $(REV1)/final/$(TOP).def flow/views.tcl $(SDC) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX))
+$(REV1_VIEWS)/$(TOP)_%.lib: $(STAMPS)/rev1_views.sum
+	@mkdir -p $(@D)
+	FINAL=$(REV1)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_$*_LIBS)" CORNER=$* VIEW_LIB=$@ \
+	    RCX_RULES=$(eco_$*_RCX) VIEW_SPEF=$(REV1_VIEWS)/$(TOP)_$*.spef \
+	    $(if $(filter slow,$*),VIEW_LEF=$(REV1_VIEWS)/$(TOP).lef) \
+	    $(OPENROAD) flow/views.tcl > $(REV1)/logs/views_$*.log 2>&1 || { tail -20 $(REV1)/logs/views_$*.log; exit 1; }
+
+$(REV1_VIEWS)/$(TOP).lef: $(REV1_VIEWS)/$(TOP)_slow.lib
+
+rev1-views: $(REV1)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(REV1_VIEWS)/$(TOP)_$(c).lib) $(REV1_VIEWS)/$(TOP).lef
+	cp $(REV1)/final/$(TOP).gds $(REV1)/final/$(TOP).v $(REV1_VIEWS)/
+	for mode in func shift; do \
+	    FINAL=$(REV1)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_slow_LIBS)" MODE_SDC=constraints/$$mode.sdc \
+	        VIEW_SDC=$(REV1_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(REV1)/logs/views_$$mode.log 2>&1 \
+	        || { tail -20 $(REV1)/logs/views_$$mode.log; exit 1; }; \
+	done
+	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(REV1_VIEWS)/$(TOP).lef \
+	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(REV1_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
+
 # Each timing model against the flat routed block: the arrival of every output after its clock edge, at
 # the model's smallest load, and the setup and hold slack of every input switching at the edge of each
 # clock that captures it. TIMING_VIEWS can name a folder of scratch models with a fault put in.
@@ -351,8 +375,13 @@ eco_VIEWS := $(ECO_VIEWS)
 base_slow_LIBS := $(slow_LIBS)
 base_typ_LIBS := $(typ_LIBS)
 base_fast_LIBS := $(fast_LIBS)
-MODEL_RUNS := $(foreach v,base eco,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
-MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib)
+rev1_FINAL := $(REV1)/final
+rev1_VIEWS := $(REV1)/views
+rev1_slow_LIBS := $(ECO_SLOW_LIBS)
+rev1_typ_LIBS := $(eco_typ_LIBS)
+rev1_fast_LIBS := $(ECO_FAST_LIBS)
+MODEL_RUNS := $(foreach v,base eco rev1,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib)
 .PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
 
 check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
@@ -383,12 +412,14 @@ scan_enable_run = TIMING_LIBS="$(5)" NETLIST=$(2) SPEF=$(3) CORNER=$(4) \
 	echo "$(1):"; grep -e '^FAIL' -e '^setup' -e '^hold' -e '^SCAN ENABLE' $(SCAN_ENABLE)/$(1).log || tail -5 $(SCAN_ENABLE)/$(1).log;
 .PHONY: scan-enable-timing
 
-scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib)
+scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib)
 	@mkdir -p $(SCAN_ENABLE); status=0; \
 	$(call scan_enable_run,base_slow,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_slow.spef,slow,$(SLOW_LIBS)) \
 	$(call scan_enable_run,base_fast,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_fast.spef,fast,$(FAST_LIBS)) \
 	$(call scan_enable_run,eco_slow,$(ECO)/final/$(TOP).v,$(ECO_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
 	$(call scan_enable_run,eco_fast,$(ECO)/final/$(TOP).v,$(ECO_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
+	$(call scan_enable_run,rev1_slow,$(REV1)/final/$(TOP).v,$(REV1_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
+	$(call scan_enable_run,rev1_fast,$(REV1)/final/$(TOP).v,$(REV1_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	exit $$status
 
 # CHECKS AND VIEWS
@@ -433,11 +464,12 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(RESULTS)/7_place.v)
 FREEZE_DEF ?= $(RESULTS)/1_floorplan.def
 CLOCK_DB ?= $(RESULTS)/8_cts.odb
+BENCH_DIR ?= tb
 .PHONY: scan-sim xprop-sim check-targets
 
 scan-sim:
 	@mkdir -p $(VERIFY)
-	tclsh scripts/scan_chains.tcl $(GATE_NETLIST) $(VERIFY)/scan_chains.args
+	tclsh scripts/scan_chains.tcl $(GATE_NETLIST) $(VERIFY)/scan_chains.args $(USED_SPARES)
 	$(call SIMULATE,scan_shift_tb) tests/scan_shift_tb.sv $(GATE_NETLIST) $(CELL_MODELS) $$(cat $(VERIFY)/scan_chains.args) \
 	    > $(VERIFY)/scan_sim.log 2>&1 || { tail -30 $(VERIFY)/scan_sim.log; exit 1; }
 	@grep -e 'bits wrong' -e '^SCAN' $(VERIFY)/scan_sim.log
@@ -455,7 +487,7 @@ xprop-sim:
 .PHONY: counter-sim
 counter-sim:
 	@mkdir -p $(VERIFY)
-	$(call SIMULATE,dundee_pur_tb) tb/dundee_pur_tb.sv tb/pur_counter_check.sv $(RTL_FILES) $(CELL_MODELS) +test=counters \
+	$(call SIMULATE,dundee_pur_tb) $(BENCH_DIR)/dundee_pur_tb.sv $(BENCH_DIR)/pur_counter_check.sv $(RTL_FILES) $(CELL_MODELS) +test=counters \
 	    > $(VERIFY)/counter_sim.log 2>&1 || { tail -30 $(VERIFY)/counter_sim.log; exit 1; }
 	@grep -e '^counter ' -e 'BENCH' $(VERIFY)/counter_sim.log
 	@! grep -q -e '^ERROR' -e '^%Error' $(VERIFY)/counter_sim.log
@@ -483,8 +515,39 @@ antenna-strict: $(ANTENNA_GDS)
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
 PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
-    scan-enable-timing current-density
+    scan-enable-timing current-density $(REV1_CHECKS)
 project-checks: $(PROJECT_CHECKS)
+
+# THE METAL REVISION'S CHECKS
+# The floorplan and scan checks hold the used spares to the change's list and every other spare to its
+# ties; every cell of the 1.1 updated-kit layout must stay as it was; the four-state and counter checks run
+# on the patched RTL and bench.
+REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-eco-check equivalence-rev1 \
+    rev1-antenna-strict mask-changes
+REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
+REV1_SIGNOFF_OUT ?= build/signoff/rev1
+.PHONY: $(REV1_CHECKS)
+
+rev1-check-floorplan: $(REV1)/final/$(TOP).def
+	ROUTED=1 USED_SPARES=$(or $(USED_SPARES),$(REV1_USED_SPARES)) DEF=$(REV1)/final/$(TOP).def LEFS="$(ECO_LEFS)" \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+rev1-scan-sim: $(REV1)/final/$(TOP).def
+	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(REV1)/final/$(TOP).v VERIFY=$(REV1)/verify \
+	    USED_SPARES=$(REV1_USED_SPARES)
+
+rev1-xprop-sim: $(REV1)/design.json
+	$(MAKE) --no-print-directory xprop-sim RTL_FILES="$(REV1_RTL)" VERIFY=$(REV1)/verify
+
+rev1-counter-sim: $(REV1)/design.json
+	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(REV1_RTL)" BENCH_DIR=$(REV1_SRC)/tb VERIFY=$(REV1)/verify
+
+rev1-eco-check: $(REV1)/final/$(TOP).def
+	python3 scripts/check_eco.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	    --start $(ECO)/final/$(TOP).def --eco $(or $(REV1_DEF),$(REV1)/final/$(TOP).def) --all
+
+rev1-antenna-strict: $(REV1)/final/$(TOP).gds
+	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
 
 .PHONY: eco-scan-sim
 eco-scan-sim: $(ECO)/final/$(TOP).def
@@ -498,6 +561,8 @@ current-density:
 	    --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	python3 scripts/check_current_density.py --def $(ECO)/final/$(TOP).def --lef $(ECO_LEFS) \
 	    --current $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	python3 scripts/check_current_density.py --def $(REV1)/final/$(TOP).def --lef $(ECO_LEFS) \
+	    --current $(REV1_SIGNOFF_OUT)/ir/VDD.current.csv $(REV1_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	exit $$status
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
@@ -506,10 +571,12 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
-signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def
+signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def \
+    $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 

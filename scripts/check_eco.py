@@ -1,7 +1,9 @@
 # A cell keeps its location when it stands at its old origin, or in the same row with a footprint that
 # covers the one it had, so a cell replaced by its next size keeps it whether it grew east or west.
 # Cells at their old origin are also counted alone, for the stricter reading.
-# usage: python3 scripts/check_eco.py --lef LEF... --start BASELINE.def --eco ECO.def
+# With --all, as for a metal-only change, every cell of the start, fill, decap and macros included, must
+# keep its master, origin and orientation, and no cell may be added.
+# usage: python3 scripts/check_eco.py --lef LEF... --start BASELINE.def --eco ECO.def [--all]
 import argparse
 import re
 import sys
@@ -36,15 +38,17 @@ def components(path):
     if not units or units.group(1) != "1000":
         sys.exit(f"eco check: {path} is not in units of 1/1000 um")
     cells = {}
+    orientations = {}
     for statement in text[start:end].split(";")[1:]:
         words = statement.split()
         if len(words) < 3 or words[0] != "-":
             continue
-        place = re.search(r"\+\s*(PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s*(PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
         if not place:
             sys.exit(f"eco check: {words[1]} in {path} is not placed")
         cells[words[1]] = (words[2], int(place.group(2)), int(place.group(3)))
-    return cells
+        orientations[words[1]] = place.group(4)
+    return cells, orientations
 
 
 def main():
@@ -52,12 +56,26 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--start", required=True)
     parser.add_argument("--eco", required=True)
+    parser.add_argument("--all", action="store_true", help="every cell kept exactly, none added")
     args = parser.parse_args()
 
     sizes, blocks = widths(args.lef)
-    start = components(args.start)
-    eco = components(args.eco)
+    start, start_orientations = components(args.start)
+    eco, eco_orientations = components(args.eco)
     failed = False
+
+    # EVERY CELL
+    if args.all:
+        added = sorted(set(eco) - set(start))
+        removed = sorted(set(start) - set(eco))
+        changed = sorted(name for name in start if name in eco
+                         and (eco[name], eco_orientations[name]) != (start[name], start_orientations[name]))
+        kept = len(start) - len(removed) - len(changed)
+        share = kept / len(start) if start else 0.0
+        status = "pass" if not (added or removed or changed) and start else "fail"
+        print(f"{status} every cell kept: {kept} of {len(start)} ({100 * share:.2f}%), {len(added)} added, "
+              f"{len(removed)} removed, {len(changed)} moved or changed {' '.join((added + removed + changed)[:5])}")
+        failed |= status == "fail"
 
     # BANNED CELLS
     banned = sorted(name for name, (master, _, _) in eco.items() if master in BANNED)

@@ -141,9 +141,13 @@ if {$intruders} {
 }
 
 # REGION FILL
-# Cell area whose centre lies in a region, over the region's area.
+# Cell area whose centre lies in a region, over the region's area. The limit holds before the clock tree,
+# so a routed layout (ROUTED set) is not judged here.
 set regions [$block getRegions]
-if {![llength $regions]} {
+if {[info exists ::env(ROUTED)]} {
+    puts "note region fill is not judged on a routed layout"
+    set regions {}
+} elseif {![llength $regions]} {
     fail "the DEF has no regions"
 }
 foreach region $regions {
@@ -270,7 +274,7 @@ foreach net [$block getNets] {
 # scan output.
 # Buffers and inverters that repair puts on a net are looked through; inversions are counted.
 proc is_buffer {inst} {
-    string match {sg13g2_buf_*} [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]
 }
 proc is_inverter {inst} {
     string match {sg13g2_inv_*} [[$inst getMaster] getName]
@@ -359,29 +363,96 @@ proc clock_of {inst} {
     return ""
 }
 
-# Spare flip-flops stay out of the chains and the clock tree: every input but the reset on a tie-low cell.
+# SPARE CELLS
+# A spare that a change has used keeps exactly the connections that USED_SPARES lists for it. Every other
+# spare keeps its inputs on tie cells: a flip-flop's data, scan and clock inputs on a tie-low cell, so that
+# it stays out of the chains and the clock tree.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+    set handle [open $::env(USED_SPARES)]
+    if {[gets $handle] ne "instance,master,pins"} {
+        fail "$::env(USED_SPARES) does not begin with the header instance,master,pins"
+    }
+    while {[gets $handle line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 3} {
+            fail "unreadable line in $::env(USED_SPARES): $line"
+            continue
+        }
+        lassign $fields name master pins
+        dict set used_spares $name [list $master $pins]
+    }
+    close $handle
+}
+proc tie_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    return ""
+}
 set scan_flops {}
+set spare_cells 0
 set spare_flops 0
 set loose_spares 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
-    if {![string match spare_* [$inst getName]]} {
-        dict set scan_flops $inst 0
+    set name [$inst getName]
+    set is_flop [expr {[$inst findITerm SCD] ne "NULL"}]
+    if {![string match spare_* $name]} {
+        if {$is_flop} {
+            dict set scan_flops $inst 0
+        }
         continue
     }
-    incr spare_flops
-    foreach pin {D SCD SCE CLK} {
-        set net [[$inst findITerm $pin] getNet]
-        set driver [expr {$net eq "NULL" ? "" : [lsearch -inline -regexp [lmap iterm [$net getITerms] {
-            expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : ""}}] .]}]
-        if {$driver ne "sg13g2_tielo" || [llength [$net getBTerms]]} {
-            fail "spare [$inst getName] takes $pin from [expr {$driver eq "" ? "no tie cell" : $driver}]"
+    if {[string match spare_*_tie_* $name] || [string match spare_*_flop_tie_* $name]} continue
+    incr spare_cells
+    incr spare_flops $is_flop
+    if {[dict exists $used_spares $name]} {
+        lassign [dict get $used_spares $name] master pins
+        set listed {}
+        foreach entry [split $pins " "] {
+            lassign [split $entry =] pin net
+            dict set listed $pin $net
+        }
+        foreach iterm [$inst getITerms] {
+            if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            if {![dict exists $listed $pin] || [dict get $listed $pin] ne $net} {
+                fail "used spare $name has $pin on [expr {$net eq "" ? "no net" : $net}], not as listed"
+                incr loose_spares
+            }
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            fail "used spare $name is a [[$inst getMaster] getName], listed as $master"
+            incr loose_spares
+        }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set driver [tie_driver [$iterm getNet]]
+        set wanted [expr {$is_flop && $pin ne "RESET_B" ? "sg13g2_tielo" : "sg13g2_tie*"}]
+        if {![string match $wanted $driver]} {
+            fail "spare $name takes $pin from [expr {$driver eq "" ? "no tie cell" : $driver}]"
             incr loose_spares
         }
     }
 }
-if {$spare_flops && !$loose_spares} {
-    pass "$spare_flops spare flip-flops tied off, out of the chains and the clock tree"
+dict for {name entry} $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        fail "listed spare $name is not in the layout"
+        incr loose_spares
+    }
+}
+if {$spare_cells && !$loose_spares} {
+    pass "$spare_cells spare cells, $spare_flops of them flip-flops: [dict size $used_spares] used as listed,\
+        the rest tied off, out of the chains and the clock tree"
 }
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -1,10 +1,24 @@
 set chain_count 8
 
-if {[llength $argv] != 2} {
+if {[llength $argv] ni {2 3}} {
     puts stderr "usage: tclsh scan_chains.tcl NETLIST PLUSARGS_FILE"
     exit 2
 }
-lassign $argv netlist plusargs_file
+lassign $argv netlist plusargs_file used_spares_file
+
+# Spare flip-flops that a change has used, from the change's list of used spares
+set used_flops {}
+if {$used_spares_file ne ""} {
+    set handle [open $used_spares_file]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        lassign [split $line ,] name master
+        if {[string match sg13g2_sdf* $master]} {
+            dict set used_flops $name 1
+        }
+    }
+    close $handle
+}
 set handle [open $netlist]
 set text [read $handle]
 close $handle
@@ -127,13 +141,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend plusargs "+chain_length$chain=$length"
 }
 
-# Spare flip-flops stay off the chains until a change connects one.
+# Spare flip-flops stay off the chains, those that a change uses too, as the plan of the chains says.
 set unchained 0
 set spares 0
+set used_spares 0
 dict for {name master} $master_of {
     if {[string match {spare_*} [string trimleft $name \\]]} {
         if {[is_scan_flop $name]} {
             incr spares
+            if {[dict exists $used_flops [string trimleft $name \\]]} {
+                incr used_spares
+                if {[dict exists $chained $name]} {
+                    puts "FAIL used spare [string trimleft $name \\] is on a chain"
+                    incr failures
+                }
+            }
         }
         continue
     }
@@ -155,4 +177,9 @@ close $handle
 if {$failures} {
     exit 1
 }
-puts "[dict size $chained] cells on $chain_count chains from $netlist, $spares spare flip-flops off them"
+if {$used_spares != [dict size $used_flops]} {
+    puts "FAIL [dict size $used_flops] used spare flip-flops listed, $used_spares found"
+    exit 1
+}
+puts "[dict size $chained] cells on $chain_count chains from $netlist, $spares spare flip-flops off them,\
+    $used_spares of them used by a change"
