@@ -599,10 +599,11 @@ handoff: views eco-views
 decap-capacitance:
 	python3 scripts/decap_capacitance.py --build build/decap --netlist $(FINAL)/$(TOP).v
 
-# The spare cell table, generated from the routed layout and committed.
+# The spare cell table, generated from the routed layout and the metal revision's list of used spares, and
+# committed.
 .PHONY: spare-table
-spare-table: $(FINAL)/$(TOP).def
-	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst
+spare-table: $(FINAL)/$(TOP).def $(REV1)/final/$(TOP).def
+	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst $(REV1_USED_SPARES)
 
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table

@@ -1,4 +1,5 @@
-# usage: python3 scripts/spare_table.py FLOORPLAN.def FINAL.def OUT.rst
+# usage: python3 scripts/spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv]
+# USED.csv is a change's list of the spares that it uses; each group then shows its cells as used or left.
 import math
 import re
 import sys
@@ -39,10 +40,32 @@ def region_of(boxes, x, y):
     return min(boxes, key=distance)[0]
 
 
+def used_spares(path):
+    used = defaultdict(list)
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != "instance,master,pins":
+        sys.exit(f"spare table: {path} does not begin with instance,master,pins")
+    for line in lines[1:]:
+        fields = line.split(",")
+        spare = re.match(r"spare_(\d+)_", fields[0])
+        if len(fields) != 3 or not spare or fields[1] not in SHORT:
+            sys.exit(f"spare table: unparsed line in {path}: {line}")
+        used[int(spare.group(1))].append(fields[1])
+    return used
+
+
+def mix_of(masters):
+    counts = defaultdict(int)
+    for master in masters:
+        counts[SHORT[master]] += 1
+    return ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in sorted(counts.items()))
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__ or "usage: spare_table.py FLOORPLAN.def FINAL.def OUT.rst")
-    floorplan, final, out = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit(__doc__ or "usage: spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv]")
+    floorplan, final, out = sys.argv[1:4]
+    used = used_spares(sys.argv[4]) if len(sys.argv) == 5 else None
     boxes = regions(floorplan)
     text = open(final).read()
     if "UNITS DISTANCE MICRONS 1000 ;" not in text:
@@ -83,7 +106,15 @@ def main():
             totals[master] += 1
         mix = ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in sorted(counts.items()))
         region = region_of(boxes, x * 1000, y * 1000)
-        rows.append((f"{group:02d}", region, f"{x:.1f}, {y:.1f}", f"{spread:.1f}", mix))
+        row = [f"{group:02d}", region, f"{x:.1f}, {y:.1f}", f"{spread:.1f}", mix]
+        if used is not None:
+            left = [master for master, _, _ in cells if not master.startswith("sg13g2_tie")]
+            for master in used.get(group, []):
+                if master not in left:
+                    sys.exit(f"spare table: group {group:02d} has no {master} left to use")
+                left.remove(master)
+            row += [mix_of(used.get(group, [])) or "none", mix_of(left)]
+        rows.append(row)
     worst = max(min(math.hypot(rx - cx, ry - cy) for cx, cy in centres) for rx, ry in registers)
     gates = sum(count for master, count in totals.items() if not master.startswith("sg13g2_tie"))
     ties = sum(count for master, count in totals.items() if master.startswith("sg13g2_tie"))
@@ -99,6 +130,15 @@ def main():
         f"{len(groups)} groups hold {gates} spare gates and {ties} tie cells. Every register lies within",
         f"{worst:.1f} um of a group's position (the plan asks for about {REACH_UM:.0f} um).",
         "",
+    ]
+    if used is not None:
+        count = sum(len(masters) for masters in used.values())
+        lines += [
+            f"Metal revision 1 uses {count} spare gates and flip-flops in {len(used)} groups, from the change's list",
+            "of used spares. The last two columns give each group's gates and flip-flops used by it and left.",
+            "",
+        ]
+    lines += [
         ".. list-table::",
         "   :header-rows: 1",
         "",
@@ -108,6 +148,8 @@ def main():
         "     - Spread (um)",
         "     - Cells",
     ]
+    if used is not None:
+        lines += ["     - Used by revision 1", "     - Left"]
     for row in rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {value}" for value in row[1:])
