@@ -445,10 +445,13 @@ spare-decap-map: $(FINAL)/$(TOP).def
 	python3 scripts/spare_decap_map.py $< $(BUILD)/spares_decap.png $(LEFS)
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, then the flow through placement with its own checks, the early sign-off of
-# the placed design and the equivalence of its netlist with the RTL.
+# Sign-off's source checks, of the frozen design and of the metal revision's patched copy, then the flow
+# through placement with its own checks, the early sign-off of the placed design and the equivalence of
+# its netlist with the RTL.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) rev1-source
+	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -523,7 +526,7 @@ project-checks: $(PROJECT_CHECKS)
 # ties; every cell of the 1.1 updated-kit layout must stay as it was; the four-state and counter checks run
 # on the patched RTL and bench.
 REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-eco-check equivalence-rev1 \
-    rev1-antenna-strict mask-changes
+    rev1-new-paths rev1-antenna-strict mask-changes
 REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
 REV1_SIGNOFF_OUT ?= build/signoff/rev1
 .PHONY: $(REV1_CHECKS)
@@ -545,6 +548,29 @@ rev1-counter-sim: $(REV1)/design.json
 rev1-eco-check: $(REV1)/final/$(TOP).def
 	python3 scripts/check_eco.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
 	    --start $(ECO)/final/$(TOP).def --eco $(or $(REV1_DEF),$(REV1)/final/$(TOP).def) --all
+
+# The mask change list: the revision's GDS against the 1.1 updated-kit GDS layer by layer, with the masks
+# to remake. It fails where any layer but the interconnect differs. MASK_BASE and MASK_NEW can name
+# other layouts, such as a copy with a fault put in.
+MASK_BASE ?= $(ECO)/final/$(TOP).gds
+MASK_NEW ?= $(REV1)/final/$(TOP).gds
+mask-changes: $(REV1)/final/$(TOP).gds
+	@mkdir -p $(REV1)/reports
+	$(KLAYOUT) -r scripts/mask_changes.py -rd old=$(MASK_BASE) -rd new=$(MASK_NEW) \
+	    -rd report=$(REV1)/reports/mask_changes.rst
+
+# Slack of every path through the change, in both modes at the slow and the fast corner, from the
+# revision's views' netlist and parasitics
+new_path_run = TIMING_LIBS="$(4)" NETLIST=$(REV1)/final/$(TOP).v SPEF=$(REV1_VIEWS)/$(TOP)_$(3).spef CORNER=$(2)_$(3) \
+	    MODE_SDC=constraints/$(2).sdc $(STA) scripts/new_path_slack.tcl > $(REV1)/new_paths/$(2)_$(3).log 2>&1 || status=1; \
+	grep -e '^setup' -e '^hold' -e '^NEW PATHS' $(REV1)/new_paths/$(2)_$(3).log | sed -n '1,4p;/worst/p;/NEW PATHS/p';
+rev1-new-paths: $(foreach c,slow fast,$(REV1_VIEWS)/$(TOP)_$(c).lib)
+	@mkdir -p $(REV1)/new_paths; status=0; \
+	$(call new_path_run,,func,slow,$(ECO_SLOW_LIBS)) \
+	$(call new_path_run,,func,fast,$(ECO_FAST_LIBS)) \
+	$(call new_path_run,,shift,slow,$(ECO_SLOW_LIBS)) \
+	$(call new_path_run,,shift,fast,$(ECO_FAST_LIBS)) \
+	exit $$status
 
 rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
@@ -581,12 +607,13 @@ signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)
 	exit $$status
 
 # HAND-OFF
-# Both view sets in the order of hand-off, the update record from the two sign-off reports, and a
-# manifest with each file's checksum, kit and commit.
+# The three view sets in the order of hand-off, the update records of the ECO and of the metal revision
+# from the sign-off reports, and a manifest with each file's checksum, kit and commit.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: views eco-views
+handoff: views eco-views rev1-views
 	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
+	    --rev1-views $(REV1_VIEWS) --rev1-def $(REV1)/final/$(TOP).def --rev1-report $(REV1_SIGNOFF_OUT)/report.json \
 	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX)) \
 	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX)) \
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \

@@ -63,18 +63,22 @@ if {[[$access_gate getMaster] getName] ne "sg13g2_nand2b_1"
 set access_n [[$access_gate findITerm Y] getNet]
 
 # HOLD
-# In shift mode the register clock's tree arrives about 0.55 ns before the core clock's, so address bit 1
-# bits 0 and 1 are taken from the hold buffers that the repair put on them, and the flag reaches the read
-# multiplexer through a spare buffer.
-proc delayed_copy {buffer net_name} {
-    set inst [[ord::get_db_block] findInst $buffer]
-    if {[[$inst findITerm A] getNet] ne [[ord::get_db_block] findNet $net_name]} {
-        error "$buffer does not buffer $net_name"
+# In shift mode the register clock's tree arrives about 0.55 ns before the core clock's, so address bits
+# 0 and 1 are taken from the hold buffers that the repair put on them, bit 1 after the second, and the
+# flag reaches the read multiplexer through a spare buffer.
+proc delayed_copy {buffers net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach buffer $buffers {
+        set inst [[ord::get_db_block] findInst $buffer]
+        if {[[$inst findITerm A] getNet] ne $net} {
+            error "$buffer does not follow $net_name"
+        }
+        set net [[$inst findITerm X] getNet]
     }
-    return [[$inst findITerm X] getNet]
+    return $net
 }
 set address_0_delayed [delayed_copy hold14290 {u_regs.hold_addr[0]}]
-set address_1_delayed [delayed_copy hold13051 {u_regs.hold_addr[1]}]
+set address_1_delayed [delayed_copy {hold13051 hold13755} {u_regs.hold_addr[1]}]
 
 # CONNECTIONS
 # Spare pin, then the net it joins. A net that the layout lacks is made new. Pins not named keep their
