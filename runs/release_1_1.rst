@@ -136,11 +136,13 @@ and its current density was measured afterwards on the released layouts by the s
      - 11
 
 Setup lost 0.12 ns in the baseline and 0.20 ns in the ECO, and keeps 0.50 ns and 0.41 ns over the
-0.36 ns margin that the kit update needs. The worst path is still the peak-list merge into
+0.36 ns margin that the kit update needs. The worst path is again in the peak-list merge, now into
 ``u_peaklist.list_peaks[204]``, from ``list[63]`` in the baseline and from ``sorted_height[24]`` in the
-ECO. The spare groups changed the placement from the first incremental pass on (the centre region,
-where the merge sits, went from 56.6% to 57.9% before the tree), and the repairs then placed 200 more
-hold buffers (782, 8,446.0 um2). We did not trace the slack loss further. Hold at the fast corner is
+ECO (in 1.0 it ended at ``list_peaks[219]`` and ``list_peaks[141]``). The spare groups changed the
+placement from the first incremental pass on (the centre region, where the merge sits, went from 56.6%
+to 57.9% before the tree), and the repairs then placed 200 more hold buffers (782, 8,446.0 um2). The
+run record Setup loss from release 1.0 to 1.1 traces the loss to the timing repair at the clock tree
+stage. Hold at the fast corner is
 18 ps lower, with the worst end still at a macro data input of bank 1 (``u_copy1.u_ram/B_DIN[31]``).
 Power rose by 0.5 mW, of which the decap leaks about 0.04 mW. The drop rose to 0.163%, at a clock
 buffer in the north-east bank channel, under a sixth of the block's 1% share.
