@@ -559,6 +559,13 @@ mask-changes: $(REV1)/final/$(TOP).gds
 	$(KLAYOUT) -r scripts/mask_changes.py -rd old=$(MASK_BASE) -rd new=$(MASK_NEW) \
 	    -rd report=$(REV1)/reports/mask_changes.rst
 
+# The wiring that the metal revision changed, over the cells and the spare groups; doc/rev1_change.png is
+# a copy of it.
+.PHONY: rev1-change-map
+rev1-change-map: $(REV1)/final/$(TOP).def
+	python3 scripts/change_map.py $(ECO)/final/$(TOP).def $(REV1)/final/$(TOP).def $(REV1_USED_SPARES) \
+	    $(REV1)/change_map.png $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+
 # Slack of every path through the change, in both modes at the slow and the fast corner, from the
 # revision's views' netlist and parasitics
 new_path_run = TIMING_LIBS="$(4)" NETLIST=$(REV1)/final/$(TOP).v SPEF=$(REV1_VIEWS)/$(TOP)_$(3).spef CORNER=$(2)_$(3) \

@@ -402,3 +402,54 @@ limits and settings, the updated kit's Liberty, rules and LEF, a reference netli
 updated kit, and a frozen table that keeps the ports, pins, outline and logic of the baseline. Its slow
 and fast corners take the updated rules with max and min RC (capacitance times 1.12 and 0.88), as the
 baseline's corners take the installed kit's.
+
+Metal revision 1
+----------------
+
+Metal revision 1 follows release 1.1. It keeps every base layer of the 1.1 updated-kit layout and
+changes only interconnect, so that running data can show whether a peak list of ``NPEAK`` = 12 limits
+the resolver and software can tell the versions apart. The interface specification gives the function:
+``STATUS[3]`` (``list_full``) is set in the cycle after a full list is loaded into the hand-over
+register and cleared by writing one to it, and ``REVISION`` at 0x03 reads 1. The frozen RTL, bench and
+scripts stay as they are. The revision's RTL, bench and model changes are the patches in ``eco/rev1``,
+which ``make rev1-source`` applies to a copy under ``build/dundee_pur_rev1/src`` with a design file of
+its own.
+
+The change uses 25 spare cells in 8 groups, each piece in the group nearest the nets it joins:
+
+* A ``buf_2`` of group 47 takes ``u_peaklist.sorted_last``, the hand-over strobe, near its register, so
+  that the strobe's own net gains one short branch. The first flip-flop of group 60 delays it by one
+  cycle.
+* Groups 65 and 50 sit over the lowest rank's height bits (``list_peaks[227:220]``, register outputs off
+  the merge path). Two NOR-NAND trees and a multiplexer form their OR, and a second multiplexer ANDs it
+  with the delayed strobe into the set signal.
+* Groups 00, 75, 35 and 24, beside the register block, decode a core-side access to ``STATUS`` and to
+  0x03 from the held address and the access strobe, and the write of data bit 3 from the held write
+  flag and data. Two multiplexers feed bits 3 and 0 of the read data register: the flag on a
+  ``STATUS`` read and a 1 on a ``REVISION`` read. The 1.1 read value of both bits is 0 there.
+* In group 60 an AND-OR gate and an inverter form the next flag value, set or else kept unless
+  cleared, and the second flip-flop holds it.
+* Both flip-flops clock from ``clknet_leaf_1_clk_core``, an ungated ``clk_core`` leaf near the register
+  block that drives only the settings clock gate and so has room for two more sinks within the fanout
+  limit of 8. Every other ungated leaf near the changed nets already drives 8. Their resets join a
+  buffered branch of the synchronized core reset.
+
+The choice of leaf makes the flag's register clock about 0.55 ns early against the read data register
+in shift mode, and the register clock's tree arrives about 0.55 ns before the core clock's there too.
+Hold is therefore met with routing and one spare buffer: address bits 0 and 1 are taken after the hold
+buffers that the 1.1 repair put on them, and the flag reaches the read multiplexer through the ``buf_2``
+of group 00. No cell is added, removed, moved or resized, fill and decap included, and only the 38 nets
+whose pins change and the 25 new ones are routed again.
+
+The two flip-flops stay out of the scan chains. Their ``SCE`` and ``SCD`` stay on their tie-low cell, and
+the chains keep their 1.1 lengths. Scan then cannot load or observe the flag and the delayed strobe,
+so the stuck-at faults of the two flip-flops and of the set, clear and read logic that only they
+observe go untested by scan. The functional bench covers them. Joining a chain would have rewired a
+chain in the dense centre and the register block for two bits.
+
+The revision has its own sign-off configuration, ``signoff/dundee_pur_rev1.toml``, with the same limits
+and the updated kit's corners with max and min RC. Its design file names the patched copy, so that the
+bench, gate simulation, coverage, mutants and the comparison with the RTL judge the revision's
+function. Its frozen table starts from the 1.1 updated-kit DEF and keeps the ports, pins, pin order,
+outline, placement and base layers. The mask change list compares the revision's GDS with the 1.1
+updated-kit GDS layer by layer and fails if any layer but the interconnect differs.
