@@ -633,11 +633,12 @@ handoff: views eco-views rev1-views
 decap-capacitance:
 	python3 scripts/decap_capacitance.py --build build/decap --netlist $(FINAL)/$(TOP).v
 
-# The spare cell table, generated from the routed layout and the metal revision's list of used spares, and
-# committed.
+# The spare cell table, generated from the routed layout and the metal revision's lists of used spares and
+# cleared marks, and committed.
 .PHONY: spare-table
 spare-table: $(FINAL)/$(TOP).def $(REV1)/final/$(TOP).def
-	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst $(REV1_USED_SPARES)
+	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst $(REV1_USED_SPARES) \
+	    $(REV1)/reports/marks_cleared.csv
 
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table

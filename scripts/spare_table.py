@@ -1,5 +1,6 @@
-# usage: python3 scripts/spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv]
-# USED.csv is a change's list of the spares that it uses; each group then shows its cells as used or left.
+# usage: python3 scripts/spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv MARKS.csv]
+# USED.csv is a change's list of the spares that it uses, and MARKS.csv its list of the do-not-touch marks
+# that it cleared; each group then shows its cells as used or left, and the cleared marks follow the table.
 import math
 import re
 import sys
@@ -54,6 +55,20 @@ def used_spares(path):
     return used
 
 
+def cleared_marks(path):
+    marks = defaultdict(list)
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != "kind,name":
+        sys.exit(f"spare table: {path} does not begin with kind,name")
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 2 or fields[0] not in ("cell", "net") or not fields[1].startswith("spare_"):
+            sys.exit(f"spare table: unparsed line in {path}: {line}")
+        kind = ("tie cells" if "_tie_" in fields[1] else "spare gates") if fields[0] == "cell" else "tie nets"
+        marks[kind].append(fields[1])
+    return marks
+
+
 def mix_of(masters):
     counts = defaultdict(int)
     for master in masters:
@@ -62,10 +77,11 @@ def mix_of(masters):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit(__doc__ or "usage: spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv]")
+    if len(sys.argv) not in (4, 6):
+        sys.exit(__doc__ or "usage: spare_table.py FLOORPLAN.def FINAL.def OUT.rst [USED.csv MARKS.csv]")
     floorplan, final, out = sys.argv[1:4]
-    used = used_spares(sys.argv[4]) if len(sys.argv) == 5 else None
+    used = used_spares(sys.argv[4]) if len(sys.argv) == 6 else None
+    marks = cleared_marks(sys.argv[5]) if len(sys.argv) == 6 else None
     boxes = regions(floorplan)
     text = open(final).read()
     if "UNITS DISTANCE MICRONS 1000 ;" not in text:
@@ -153,6 +169,12 @@ def main():
     for row in rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {value}" for value in row[1:])
+    if marks is not None:
+        lines += ["", "Metal revision 1 cleared the do-not-touch mark on these spare cells, tie cells and tie nets and on",
+                  "no others:", ""]
+        for kind in ("spare gates", "tie cells", "tie nets"):
+            names = sorted(marks.get(kind, []))
+            lines.append(f"* {kind.capitalize()} ({len(names)}): " + (", ".join(f"``{name}``" for name in names) or "none"))
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"spare table: {len(groups)} groups, {gates} gates, {ties} ties, worst register {worst:.1f} um")
