@@ -1,0 +1,119 @@
+Metal revision 1: the change on the spare cells
+================================================
+
+Metal revision 1 adds the list-full flag (``STATUS[3]``) and the ``REVISION`` register on spare cells of
+the routed 1.1 updated-kit layout. ``make rev1`` runs ``flow/rev1.tcl`` on
+``build/dundee_pur_eco/layout/11_fill.odb``, the database that the 1.1 updated-kit final DEF was written
+from, with its fill and decap in place. The script names each spare pin and the net that it joins,
+clears the do-not-touch mark only where it rewires, writes the list of used spares and cleared marks,
+and routes only the nets whose pins changed. The whole stage takes about a minute on 8 threads. The
+figures below are from the stage at ``b7e4acc``.
+
+The change
+----------
+
+25 spare cells in 8 groups take part (spare cell table). The design plan, section Metal revision 1,
+gives the logic and the reasons for each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - 47
+     - ``buf_2``
+     - takes the hand-over strobe ``u_peaklist.sorted_last`` near its register
+   * - 60
+     - two ``sdfrbpq_1``, ``a21oi_1``, ``inv_2``
+     - delayed strobe; the flag and its next value (set, or kept unless cleared)
+   * - 65, 50
+     - ``nor2_1``, ``o21ai_1`` or ``a21oi_1`` as a NOR, ``nand2_1``, ``mux2_1`` in each
+     - OR of ``list_peaks[227:220]`` (nets ``_0224_`` to ``_0231_``), AND with the delayed strobe
+   * - 00, 75, 35, 24
+     - 5, 4, 2 and 1 cells
+     - access decode of ``STATUS`` and 0x03, the write of data bit 3, the read multiplexers of bits 3
+       and 0, and the buffer that takes the flag to the read multiplexer
+
+The stage clears 51 marks: 23 spare gates, 14 tie cells and 14 tie nets. The spare flip-flops carried
+none. It then routes 63 nets: the 25 new ``rev1_*`` nets and 38 existing nets whose pins changed. These
+are the eight height bits, the strobe, the clock leaf ``clknet_leaf_1_clk_core``, the reset branch
+``net5404``, the access strobe ``u_regs._0063_``, address bits 2 to 5, two hold-buffer outputs of
+address bits 0 and 1 (``net13661``, ``net13126``), ``u_regs.hold_wr``, ``u_regs.hold_wdata[3]``, the two
+old data inputs of the read register (``u_regs._0414_``, ``u_regs._0331_``) and 16 tie nets. Compared
+with the 1.1 DEF, exactly these 38 nets differ in their routing and no other net does.
+
+::
+
+   spares used: 25, marks cleared: 51, nets to route again: 63
+   [INFO DRT-0199]   Number of violations = 0.
+   round 1: 0 nets open to extraction
+   antennas 0
+
+No cell is added, removed, moved, resized or reoriented. The stage compares every instance's master,
+origin and orientation with the start, 171,986 instances with fill and decap, and stops on any
+difference. ``make rev1-eco-check`` finds the same from the DEFs, and sign-off's frozen check agrees.
+
+Attempts
+--------
+
+* **First run.** The buffer for the strobe was in group 30, 56 um from its register. The router cleared
+  one short from the buffer's new pin access by jogging a Metal2 segment of a neighbour net
+  (``_0643_``), so 39 existing nets changed instead of 38. Group 47's buffer, 118 um from the register,
+  routed with no neighbour touched. Shift-mode hold at the fast corner was -0.061 ns from
+  ``hold_addr[1]`` into ``core_rdata[0]``, and +0.056 ns from the flag into ``core_rdata[3]``.
+* **Hold by routing.** In shift mode the register clock's tree arrives 0.55 ns before the core clock's,
+  and the flag's leaf is early as well. Taking address bits 0 and 1 from the hold buffers that the 1.1
+  repair had put on them, and the flag through group 00's ``buf_2``, brought the router's figure to
+  +0.085 ns.
+* **Second hold buffer.** With the views' min-RC extraction the same path read +0.031 ns. Bit 1 now comes
+  after the second of its two hold buffers, and the worst new path reads +0.101 ns.
+
+Slack of the new paths
+----------------------
+
+``make rev1-new-paths`` times every path through a ``rev1_*`` net from the revision's routed netlist and
+the views' extraction, worst first for each endpoint (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, new paths
+     - Setup, whole block
+     - Hold, new paths
+     - Hold, whole block
+   * - func, slow
+     - +1.717
+     - +0.769
+     - +0.380
+     - +0.234
+   * - func, fast
+     - +5.184
+     - +1.811
+     - +0.101
+     - +0.069
+   * - shift, slow
+     - +34.780
+     - +18.788
+     - +0.380
+     - +0.234
+   * - shift, fast
+     - +37.928
+     - +19.063
+     - +0.101
+     - +0.069
+
+The worst new setup path runs from ``hold_addr[1]`` through the decode into ``core_rdata[0]`` under the
+clock crossing's 7.27 ns maximum delay. The set path from the hand-over register through groups 65, 50
+and 60 has more than 2 ns. The worst new hold path runs from the flag into ``core_rdata[3]``. The
+strobe's own net gained the buffer's pin, and the worst path through it went from +3.407 to +3.265 ns at
+the slow corner, far from the block's worst.
+
+Not checked
+-----------
+
+* Scan does not reach the two new flip-flops or the logic that only they observe, as the design plan
+  states. The bench covers their function.
+* Only paths through a new net are reported here. The block's other paths are judged by the
+  revision's sign-off.
