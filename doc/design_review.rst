@@ -3,8 +3,8 @@ Dundee-PUR design review
 
 The plan was reviewed before design work against the requirements alone.
 Every finding below was shown with a failing case and is fixed in the plan and the specification.
-Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, and P1 from
-the project's own bench runs. Each is
+Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, P1 from
+the project's own bench runs, and M1 to M3 from the review of metal revision 1. Each is
 covered by the bench run or layout run named in the last column. Bench runs are named by their
 plusargs.
 
@@ -126,3 +126,51 @@ plusargs.
      - medium
      - The obligation is stated as 48 beats, or 40 for a source that offers each frame 100 cycles late.
      - ``test=workload`` (source peak of 48 beats measured)
+
+Metal revision 1
+----------------
+
+Metal revision 1 adds the list-full flag ``STATUS[3]`` and the ``REVISION`` register on spare cells of
+release 1.1 (Dundee-PUR interface, sections Registers and Versions). Findings M1 to M3 come from the
+review of that change. The revision's own sign-off configuration runs every functional check on the
+patched copy of the RTL, bench and model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Setting the flag in the load cycle needs the merge nets, the D side of ``list_peaks``. These end
+       the block's worst setup path (+0.770 ns on the updated kit), and the spare gates would add about
+       1.0 to 1.2 ns to it and load eight of its nets. Taken from the outputs of ``list_peaks`` in the
+       load cycle instead, the flag pairs crossing N's load strobe with crossing N-1's list, so a full
+       crossing with no crossing behind it never sets the flag.
+     - high
+     - The flag is set in the cycle after the load, from the hand-over register's outputs and the load
+       strobe delayed by a second spare flip-flop.
+     - ``make rev1-new-paths`` (every path through the change, both modes, slow and fast corners, in
+       the run record Metal revision 1: the change on the spare cells), ``test=registers`` (a full
+       crossing then a pause, 11 peaks right behind a full crossing), ``test=resets`` (a full crossing
+       then a pause)
+   * - M2
+     - Release 1.1 marks every spare gate, tie cell and tie net do-not-touch. The router's database
+       then refuses to rewire them, and the floorplan check would fail the spare flip-flops that the
+       revision uses.
+     - high
+     - The change script clears the mark only on the spare cells, tie cells and tie nets that it uses,
+       and writes their list. The floorplan and scan checks read that list.
+     - The run record Metal revision 1: the change on the spare cells (ODB-0370 on a marked spare, and
+       the cleared marks), ``make rev1-check-floorplan``, seen to fail on a used spare left off the list
+   * - M3
+     - The shared sign-off settings name the design file of the frozen RTL and bench, and included
+       settings files cannot override one another. A revision configuration would therefore hold the
+       changed netlist to the 1.1 RTL.
+     - high
+     - Every sign-off configuration names its own design file. The revision's names the patched copy.
+     - Revision sign-off: rtl, bench, gatesim, coverage and mutants on the patched copy. A
+       configuration under the 1.1 shared settings that names another design file is refused.

@@ -4,8 +4,9 @@ Dundee-PUR interface
 Dundee-PUR takes the hits of the two arms of the forward-proton timing detector, one frame per bunch
 crossing from each arm, and the central tracker's vertices for the same crossing. It returns one record
 for each peak that it finds in the crossing's z-time histogram, with the vertex that the peak was
-matched to. This note gives everything that is seen at the ports and registers. Cycle numbers are
-rising edges of ``clk_core`` at which the pins are sampled.
+matched to. This note gives everything that is seen at the ports and registers, for release 1.1 and
+for metal revision 1. The two differ only in the registers, as section Versions describes. Cycle
+numbers are rising edges of ``clk_core`` at which the pins are sampled.
 
 Ports
 -----
@@ -364,9 +365,10 @@ Registers
      - [15:8] block code 0xD5, [7:0] peak-list length ``NPEAK``
    * - 0x01
      - ``STATUS``
-     - RO
+     - RO, [3] W1C
      - 0
-     - [15:8] ``xid`` of the crossing that first used the last committed set, [2] a commit is pending,
+     - [15:8] ``xid`` of the crossing that first used the last committed set, [3] ``list_full``, a
+       crossing has filled its peak list (revision 1, 0 in release 1.1), [2] a commit is pending,
        [1] a commit has been applied since reset, [0] the reset sweep is running
    * - 0x02
      - ``COMMIT``
@@ -374,6 +376,11 @@ Registers
      - 0
      - [7:0] crossing number ``N``. A write requests that the written settings apply from crossing
        ``N``
+   * - 0x03
+     - ``REVISION``
+     - RO
+     - 1
+     - [15:0] metal revision number, 1 in revision 1. Unused in release 1.1, where it reads 0
    * - 0x08 .. 0x0B
      - ``OFFSET_A0`` .. ``OFFSET_A3``
      - RW
@@ -470,6 +477,22 @@ Counters (RC) are 16 bits and hold at 0xFFFF. A write of any value clears a coun
 value before the increments of the cycle in which the core performs it. When a clear and an increment
 fall in the same cycle, the counter holds that cycle's increment, so no event is lost.
 
+In revision 1, ``STATUS[3]`` (``list_full``) tells software that a crossing found at least ``NPEAK``
+peaks. The rules are:
+
+* The flag is set in the cycle after a crossing's finished peak list is loaded into the matcher's
+  hand-over register, if the list holds ``NPEAK`` peaks (its lowest rank has a height other than 0).
+  The list is loaded about 525 cycles after the crossing starts, whether or not the matcher has taken
+  the list before it, so a full crossing with no crossing behind it sets the flag.
+* A write to ``STATUS`` with data bit 3 at 1 clears the flag. A write with bit 3 at 0 changes nothing,
+  and no write changes the other ``STATUS`` bits.
+* A set and a clear in the same cycle leave the flag set, as a counter keeps an increment that meets
+  its clear. The clear then returns the flag at 0, the value from before the write.
+* ``rst_core_n`` clears the flag. ``rst_reg_n`` alone leaves it as it is.
+
+The flag does not tell a crossing with exactly ``NPEAK`` peaks from one that lost peaks to the list's
+length, since the block does not count the peaks that it finds.
+
 Resets
 ------
 
@@ -506,5 +529,30 @@ Order of concurrent events
 * A setting written while a crossing runs changes only the shadow set. The running crossing keeps its
   active set to its last record.
 * A counter read, increment and clear in one cycle behave as stated above.
+* A ``list_full`` set and a clear in one cycle leave the flag set (revision 1).
 * Older vertex beats are discarded and newer ones held, as the vertex frame table says.
 * Frames during the reset sweep are discarded and counted, except those held in its last 7 cycles.
+
+Versions
+--------
+
+Metal revision 1 is built on the spare cells of release 1.1 and changes only metal and via masks. It
+adds ``STATUS[3]`` and the ``REVISION`` register. Ports, the record format, the other registers and
+every cycle rule above are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Revision 1
+   * - ``REVISION`` (0x03)
+     - Unused, reads 0
+     - Reads 1
+   * - ``STATUS[3]``
+     - Reads 0, writes are ignored
+     - ``list_full``, write one to clear
+
+Software tells the versions apart by reading ``REVISION``, which is 0 in release 1.1 and 1 in
+revision 1. Software that uses ``list_full`` must check ``REVISION`` first, because release 1.1
+reads ``STATUS[3]`` as 0 however many peaks its crossings find.

@@ -54,6 +54,20 @@ No cell is added, removed, moved, resized or reoriented. The stage compares ever
 origin and orientation with the start, 171,986 instances with fill and decap, and stops on any
 difference. ``make rev1-eco-check`` finds the same from the DEFs, and sign-off's frozen check agrees.
 
+Two failing cases of the plan review were shown before the change was written. In the 1.1 database a
+rewire of a marked spare stops, so the marks must be cleared first::
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_65_nor2
+
+and a configuration that takes the 1.1 shared settings, which then named the design file, and names the
+patched copy's is refused (``signoff validate``)::
+
+   SIGNOFF ERROR: rev1.toml: design is already set, to another value, by an included file
+
+Each configuration now names its own design file. The floorplan check, given the list of used spares
+with ``spare_60_inv`` left off, fails with ``FAIL spare spare_60_inv takes A from sg13g2_a21oi_1``, and
+``make rev1-eco-check`` fails on a copy of the revision's DEF with one decap cell moved by a site.
+
 Attempts
 --------
 
