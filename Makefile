@@ -525,7 +525,7 @@ project-checks: $(PROJECT_CHECKS)
 # The floorplan and scan checks hold the used spares to the change's list and every other spare to its
 # ties; every cell of the 1.1 updated-kit layout must stay as it was; the four-state and counter checks run
 # on the patched RTL and bench.
-REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-eco-check equivalence-rev1 \
+REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-eco-check equivalence-rev1 \
     rev1-new-paths rev1-antenna-strict mask-changes
 REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
 REV1_SIGNOFF_OUT ?= build/signoff/rev1
@@ -544,6 +544,16 @@ rev1-xprop-sim: $(REV1)/design.json
 
 rev1-counter-sim: $(REV1)/design.json
 	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(REV1_RTL)" BENCH_DIR=$(REV1_SRC)/tb VERIFY=$(REV1)/verify
+
+# The list-full rule, which the pins show only where a set happens to meet a clear: a check bound into the
+# register block on the registers run, whose clears are aimed at the flag's sets.
+rev1-flag-sim: $(REV1)/design.json
+	@mkdir -p $(REV1)/verify
+	$(call SIMULATE,dundee_pur_tb) $(REV1_SRC)/tb/dundee_pur_tb.sv $(REV1_SRC)/tb/pur_flag_check.sv $(or $(FLAG_RTL),$(REV1_RTL)) \
+	    $(CELL_MODELS) +test=registers > $(REV1)/verify/flag_sim.log 2>&1 || { tail -30 $(REV1)/verify/flag_sim.log; exit 1; }
+	@grep -e '^list_full ' -e 'BENCH' $(REV1)/verify/flag_sim.log
+	@! grep -q -e '^ERROR' -e '^%Error' $(REV1)/verify/flag_sim.log
+	@grep -q '^BENCH PASS' $(REV1)/verify/flag_sim.log
 
 rev1-eco-check: $(REV1)/final/$(TOP).def
 	python3 scripts/check_eco.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
