@@ -124,6 +124,37 @@ and 60 has more than 2 ns. The worst new hold path runs from the flag into ``cor
 strobe's own net gained the buffer's pin, and the worst path through it went from +3.407 to +3.265 ns at
 the slow corner, far from the block's worst.
 
+Function
+--------
+
+The patched model and bench put the revision's cases into two of the twelve runs, so the bench keeps
+its twelve. ``test=registers`` holds a full crossing followed by a pause, a crossing of 11 peaks right
+behind a full one with a clear between, write-one-to-clear and writes with bit 3 at 0 while the flag is
+set, 24 back-to-back full crossings each with a clear aimed at its set, the values returned on writes,
+``REVISION`` read and written, ``STATUS[2:0]`` and ``[15:8]`` under writes of all zeros and all ones, and
+full lists whose lowest height is 16, 8, 4, 2 and 1. ``test=resets`` holds ``rst_reg_n`` alone, which
+keeps the flag, and then ``rst_core_n``, which clears it. All twelve runs pass on the revision, and the
+frozen bench passes on the 1.1 RTL. A copy of the RTL in which the clear wins fails ``test=registers``
+(10 errors, such as ``expected c00a, seen c002``), and so does the load-cycle design that finding M1
+rejects, in both runs.
+
+The pins show a set meeting a clear only where the two happen to fall in one cycle. ``make
+rev1-flag-sim`` binds a check into the register block on the registers run, judges the flag every
+cycle and requires at least one meeting::
+
+   list_full set 34 times, cleared 57 times, 5 sets met a clear
+   BENCH PASS
+
+It fails on the clear-wins copy with ``list_full is 0, expected 1``.
+
+The default draw of sign-off's mutants on the patched RTL catches 28 of 30 (19 of 20 in control
+logic), with the three survivors that the run record Mutant survivors already treats. It draws no
+mutant in the new logic, so 35 mutants of the new lines were written by hand and run on the bench, and
+33 were caught once the lowest-height cases were added. The two that survive change no output. One
+resets the delayed strobe to 1, but the hand-over register resets to an empty list at the same time, so
+the set stays 0. The other holds bit 5 of the lowest-rank height check at 0, and a full list with a
+lowest height of 32 or more needs 384 increments where a crossing makes at most 256 pairs.
+
 Not checked
 -----------
 
@@ -131,3 +162,4 @@ Not checked
   states. The bench covers their function.
 * Only paths through a new net are reported here. The block's other paths are judged by the
   revision's sign-off.
+* The hand-written mutants were run in a scratch copy and are not part of ``make``.
