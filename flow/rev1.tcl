@@ -80,6 +80,22 @@ proc delayed_copy {buffers net_name} {
 set address_0_delayed [delayed_copy hold14290 {u_regs.hold_addr[0]}]
 set address_1_delayed [delayed_copy {hold13051 hold13755} {u_regs.hold_addr[1]}]
 
+# The lowest rank's height bits at the hand-over register's outputs, and the read data register's inputs
+# of bits 3 and 0 before the change
+proc pin_net {inst pin} {
+    set found [[ord::get_db_block] findInst $inst]
+    if {$found eq "NULL"} {
+        error "no instance $inst"
+    }
+    return [[[$found findITerm $pin] getNet] getName]
+}
+set height {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend height [pin_net "u_peaklist.list_peaks\[[expr {220 + $bit}]\]\$_DFFE_PN0P_" Q]
+}
+set read_bit3 [pin_net {u_regs.core_rdata[3]$_DFFE_PP_} D]
+set read_bit0 [pin_net {u_regs.core_rdata[0]$_DFFE_PP_} D]
+
 # CONNECTIONS
 # Spare pin, then the net it joins. A net that the layout lacks is made new. Pins not named keep their
 # tie. Group 47 buffers the strobe near its register, groups 65 and 50 sit over the lowest rank's
@@ -94,22 +110,22 @@ set connections [list \
     spare_60_flop0 RESET_B [$reset_net getName] \
     spare_60_flop0 Q rev1_list_loaded \
     \
-    spare_65_nor2 A _0224_ \
-    spare_65_nor2 B _0225_ \
+    spare_65_nor2 A [lindex $height 0] \
+    spare_65_nor2 B [lindex $height 1] \
     spare_65_nor2 Y rev1_height_zero_01 \
-    spare_65_oai21 A1 _0226_ \
-    spare_65_oai21 A2 _0227_ \
+    spare_65_oai21 A1 [lindex $height 2] \
+    spare_65_oai21 A2 [lindex $height 3] \
     spare_65_oai21 B1 spare_65_high \
     spare_65_oai21 Y rev1_height_zero_23 \
     spare_65_nand2 A rev1_height_zero_01 \
     spare_65_nand2 B rev1_height_zero_23 \
     spare_65_nand2 Y rev1_height_any_03 \
-    spare_50_nor2 A _0228_ \
-    spare_50_nor2 B _0229_ \
+    spare_50_nor2 A [lindex $height 4] \
+    spare_50_nor2 B [lindex $height 5] \
     spare_50_nor2 Y rev1_height_zero_45 \
-    spare_50_aoi21 A1 _0230_ \
+    spare_50_aoi21 A1 [lindex $height 6] \
     spare_50_aoi21 A2 spare_50_high \
-    spare_50_aoi21 B1 _0231_ \
+    spare_50_aoi21 B1 [lindex $height 7] \
     spare_50_aoi21 Y rev1_height_zero_67 \
     spare_50_nand2 A rev1_height_zero_45 \
     spare_50_nand2 B rev1_height_zero_67 \
@@ -147,13 +163,13 @@ set connections [list \
     spare_24_mux2 X rev1_revision_access \
     \
     spare_00_mux2 S rev1_status_access \
-    spare_00_mux2 A0 u_regs._0414_ \
+    spare_00_mux2 A0 $read_bit3 \
     spare_00_buf A rev1_list_full \
     spare_00_buf X rev1_list_full_read \
     spare_00_mux2 A1 rev1_list_full_read \
     spare_00_mux2 X rev1_read_bit3 \
     spare_75_mux2 S rev1_revision_access \
-    spare_75_mux2 A0 u_regs._0331_ \
+    spare_75_mux2 A0 $read_bit0 \
     spare_75_mux2 A1 spare_75_high \
     spare_75_mux2 X rev1_read_bit0 \
     \
