@@ -429,10 +429,10 @@ The change uses 25 spare cells in 8 groups, each piece in the group nearest the 
   ``STATUS`` read and a 1 on a ``REVISION`` read. The 1.1 read value of both bits is 0 there.
 * In group 60 an AND-OR gate and an inverter form the next flag value, set or else kept unless
   cleared, and the second flip-flop holds it.
-* Both flip-flops clock from ``clknet_leaf_1_clk_core``, an ungated ``clk_core`` leaf near the register
-  block that drives only the settings clock gate and so has room for two more sinks within the fanout
-  limit of 8. Every other ungated leaf near the changed nets already drives 8. Their resets join a
-  buffered branch of the synchronized core reset.
+* Both flip-flops clock from ``clknet_leaf_1_clk_core``, an ungated ``clk_core`` leaf between the peak
+  unit and the register block that drives only the settings clock gate and so has room for two more
+  sinks within the fanout limit of 8. The leaves at the strobe's register and at the register block
+  already drive 8. Their resets join a buffered branch of the synchronized core reset.
 
 The choice of leaf makes the flag's register clock about 0.55 ns early against the read data register
 in shift mode, and the register clock's tree arrives about 0.55 ns before the core clock's there too.

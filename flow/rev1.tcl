@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK AND RESET
-# Both flip-flops sit in group 60, beside the one clk_core leaf near the register block with room for
-# two more sinks. That leaf feeds only the settings clock gate, so it is ungated and arrives early.
+# Both flip-flops sit in group 60, beside the only ungated clk_core leaf between the peak unit and the
+# register block with room for two more sinks. It feeds only the settings clock gate, so it arrives early.
 set clock_net [$block findNet clknet_leaf_1_clk_core]
 set reset_net [$block findNet net5404]
 
