@@ -29,3 +29,18 @@ dundee_pur_eco,setup_slack_ns,0.770286
 dundee_pur_eco,synth_cells,37902
 dundee_pur_eco,timed_endpoints,33380
 dundee_pur_eco,wire_length_um,2.5354e+06
+dundee_pur_rev1,bench_crossing_cycles,256
+dundee_pur_rev1,bench_latency_cycles,560
+dundee_pur_rev1,cell_area_um2,791842
+dundee_pur_rev1,core_area_um2,2.79503e+06
+dundee_pur_rev1,die_area_um2,2.94e+06
+dundee_pur_rev1,excepted_endpoints,8798
+dundee_pur_rev1,exceptions,12
+dundee_pur_rev1,hold_slack_ns,0.068763
+dundee_pur_rev1,max_delays_ns,47.2727
+dundee_pur_rev1,period_ns,7.2727
+dundee_pur_rev1,power_mw,50.4423
+dundee_pur_rev1,setup_slack_ns,0.769333
+dundee_pur_rev1,synth_cells,37979
+dundee_pur_rev1,timed_endpoints,33388
+dundee_pur_rev1,wire_length_um,2.5403e+06
