@@ -445,12 +445,12 @@ spare-decap-map: $(FINAL)/$(TOP).def
 	python3 scripts/spare_decap_map.py $< $(BUILD)/spares_decap.png $(LEFS)
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, of the frozen design and of the metal revision's patched copy, then the flow
-# through placement with its own checks, the early sign-off of the placed design and the equivalence of
-# its netlist with the RTL.
+# Sign-off's source checks, of the frozen design and of the metal revision's patched copy on the derived
+# kit, then the flow through placement with its own checks, the early sign-off of the placed design and
+# the equivalence of its netlist with the RTL.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) rev1-source
+	$(MAKE) kit rev1-source
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
