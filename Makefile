@@ -450,7 +450,7 @@ spare-decap-map: $(FINAL)/$(TOP).def
 # the equivalence of its netlist with the RTL.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) kit rev1-source
+	$(MAKE) kit rc-corners rev1-source
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
