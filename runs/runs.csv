@@ -77,3 +77,6 @@ xdrc_eco_1_1,da01a2d,drc,,,,,0,,extra rules and density on the 1.1 ECO GDS; 0 ma
 release_base_1_1,da01a2d,sign-off,0.86,,0.074,1,0,769454,release 1.1 from a fresh clone; SIGNOFF PASS --release; 30 checks; every project check passed
 release_eco_1_1,da01a2d,sign-off,0.77,,0.069,,0,791842,release 1.1 from a fresh clone; SIGNOFF PASS --release; 31 checks; 36 cells moved
 setup_loss_trace,da01a2d,sign-off,0.86,,,,,,re-timed the 3c98b3d and da01a2d sign-off layouts at slow func and matched 0.979/0.972 and 0.860/0.770; worst path list[63] to list_peaks[204] had +1.097 ns at 3c98b3d; the loss enters at the clock tree stage repair (merge select left unrebuilt); routing and decap add 0.018 ns; ECO path sorted_height[24] lost 0.50 ns in data; no layout change
+rev1_change,b7e4acc,route,,,,,0,,metal revision 1 change script; 25 spares in 8 groups; 63 nets routed (38 whose pins changed and 25 new); no other net touched; 0 cells changed; new paths setup +1.717 ns and hold +0.101 ns
+rev1_signoff,824cc3b,sign-off,0.769,,0.069,,0,791842,metal revision 1; SIGNOFF PASS with --record; 0 cells added removed moved or resized; 63 nets rerouted; drop 0.174%
+xdrc_rev1,824cc3b,drc,,,,,0,,extra rules and density on the revision's GDS; 0 markers; the same 11 minimum-density rules broken as in 1.1
