@@ -67,6 +67,10 @@ patched copy's is refused (``signoff validate``)::
 Each configuration now names its own design file. The floorplan check, given the list of used spares
 with ``spare_60_inv`` left off, fails with ``FAIL spare spare_60_inv takes A from sg13g2_a21oi_1``, and
 ``make rev1-eco-check`` fails on a copy of the revision's DEF with one decap cell moved by a site.
+``make mask-changes`` passes the revision, with changes on Via1 to Metal5 alone, and fails on a copy of
+the 1.1 GDS in which ``tests/faults/gds_shift_cell.py`` moved one inverter by a site::
+
+   Result: FAIL layers below Metal1 differ: Activ.drawing Cont.drawing GatPoly.drawing pSD.drawing
 
 Attempts
 --------
