@@ -64,13 +64,22 @@ patched copy's is refused (``signoff validate``)::
 
    SIGNOFF ERROR: rev1.toml: design is already set, to another value, by an included file
 
-Each configuration now names its own design file. The floorplan check, given the list of used spares
-with ``spare_60_inv`` left off, fails with ``FAIL spare spare_60_inv takes A from sg13g2_a21oi_1``, and
-``make rev1-eco-check`` fails on a copy of the revision's DEF with one decap cell moved by a site.
-``make mask-changes`` passes the revision, with changes on Via1 to Metal5 alone, and fails on a copy of
-the 1.1 GDS in which ``tests/faults/gds_shift_cell.py`` moved one inverter by a site::
+Each configuration now names its own design file.
 
-   Result: FAIL layers below Metal1 differ: Activ.drawing Cont.drawing GatPoly.drawing pSD.drawing
+Every check that the revision adds was seen to fail on a bad input:
+
+* The floorplan check, given the list of used spares with ``spare_60_inv`` left off:
+  ``FAIL spare spare_60_inv takes A from sg13g2_a21oi_1``.
+* The scan check, given a list that names a spare flip-flop the netlist lacks:
+  ``FAIL 3 used spare flip-flops listed, 2 found``.
+* ``make rev1-eco-check`` on a copy of the revision's DEF with one decap cell moved by a site.
+* ``make mask-changes`` on a copy of the 1.1 GDS in which ``tests/faults/gds_shift_cell.py`` moved one
+  inverter by a site: ``Result: FAIL layers below Metal1 differ: Activ.drawing Cont.drawing
+  GatPoly.drawing pSD.drawing``. On the revision it passes, with changes on Via1 to Metal5 alone.
+* ``scripts/new_path_slack.tcl`` with the core clock at 2.5 ns: ``setup -2.720 ns`` and exit 1.
+* The equivalence of ``make equivalence-rev1``, run on the 1.1 updated-kit netlist against the patched
+  RTL, found them different and exited 1.
+* ``make rev1-flag-sim`` on a copy of the RTL in which the clear wins (section Function).
 
 Attempts
 --------
