@@ -517,10 +517,6 @@ antenna-strict: $(ANTENNA_GDS)
 # project's own checks. More checks join by name in PROJECT_CHECKS. Every part runs, and any failing
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
-    scan-enable-timing current-density $(REV1_CHECKS)
-project-checks: $(PROJECT_CHECKS)
-
 # THE METAL REVISION'S CHECKS
 # The floorplan and scan checks hold the used spares to the change's list and every other spare to its
 # ties; every cell of the 1.1 updated-kit layout must stay as it was; the four-state and counter checks run
@@ -530,6 +526,11 @@ REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-si
 REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
 REV1_SIGNOFF_OUT ?= build/signoff/rev1
 .PHONY: $(REV1_CHECKS)
+
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
+    scan-enable-timing current-density $(REV1_CHECKS)
+project-checks: $(PROJECT_CHECKS)
+
 
 rev1-check-floorplan: $(REV1)/final/$(TOP).def
 	ROUTED=1 USED_SPARES=$(or $(USED_SPARES),$(REV1_USED_SPARES)) DEF=$(REV1)/final/$(TOP).def LEFS="$(ECO_LEFS)" \
