@@ -80,3 +80,6 @@ setup_loss_trace,da01a2d,sign-off,0.86,,,,,,re-timed the 3c98b3d and da01a2d sig
 rev1_change,b7e4acc,route,,,,,0,,metal revision 1 change script; 25 spares in 8 groups; 63 nets routed (38 whose pins changed and 25 new); no other net touched; 0 cells changed; new paths setup +1.717 ns and hold +0.101 ns
 rev1_signoff,824cc3b,sign-off,0.769,,0.069,,0,791842,metal revision 1; SIGNOFF PASS with --record; 0 cells added removed moved or resized; 63 nets rerouted; drop 0.174%
 xdrc_rev1,824cc3b,drc,,,,,0,,extra rules and density on the revision's GDS; 0 markers; the same 11 minimum-density rules broken as in 1.1
+release_base_1_2,5b5d92d,sign-off,0.86,,0.074,,0,769454,release 1.2 from a fresh clone; SIGNOFF PASS --release; 30 checks; DEF byte-equal to release 1.1
+release_eco_1_2,5b5d92d,sign-off,0.77,,0.069,,0,791842,release 1.2 from a fresh clone; SIGNOFF PASS --release; 31 checks; DEF byte-equal to release 1.1
+release_rev1_1_2,5b5d92d,sign-off,0.769,,0.069,,0,791842,release 1.2 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; 0 cells changed; 63 nets routed again; every project check of the revision passed

@@ -17,9 +17,27 @@ centre.*
 *Spare gate groups (red, with their 100 um reach) and decap (green) over the logic (grey) and the
 macros (dark), from `make spare-decap-map` at `da01a2d`.*
 
+![Metal revision 1](doc/rev1_change.png)
+
+*Metal revision 1: the 63 nets that it routes, coloured by layer, over the 8 spare groups that it
+uses (used cells red), from `make rev1-change-map` at `5b5d92d`.*
+
 ## Status
 
-**Version 1.1 is released from commit `da01a2d`.** It adds 83 groups of spare gates, placed after
+**Version 1.2 is released from commit `5b5d92d`.** It adds metal revision 1, a metal-only change on
+the spare cells of the 1.1 updated-kit layout: the list-full flag `STATUS[3]` and the read-only
+`REVISION` register at 0x03, which reads 1 (0 in release 1.1). The revision's RTL, bench and model
+changes are patches in `eco/rev1` that make applies to a copy, `flow/rev1.tcl` rewires 25 spare cells
+of the routed 1.1 database and routes only the 63 nets that change, and `signoff/dundee_pur_rev1.toml`
+signs it off on the patched copy with the same limits. No cell is added, removed, moved or resized,
+and no layer below Metal1 differs. The frozen 1.1 sources are unchanged, and make rebuilds both 1.1
+layouts byte for byte. The release run built `5b5d92d` from a fresh clone with an empty build folder:
+`make signoff` rebuilt all three configurations, gave `SIGNOFF PASS` for each and passed every project
+check, then `signoff run --release` gave `SIGNOFF PASS` for `signoff/dundee_pur.toml`,
+`signoff/dundee_pur_eco.toml` and `signoff/dundee_pur_rev1.toml` with nothing open, and `make handoff`
+wrote the three view sets (run record Release 1.2).
+
+Version 1.1 was released from commit `da01a2d`. It adds 83 groups of spare gates, placed after
 global placement so that every register lies within about 100 um of one, and 1,542 pF of decap cells
 inserted before detailed routing, and carries both through the kit-update ECO. It also adds two
 project checks: the current density of every grid segment and via against the kit's limits, and the
@@ -28,9 +46,8 @@ clone with an empty build folder: `make signoff` rebuilt the baseline and the EC
 gave `SIGNOFF PASS` for both and passed every project check, then `signoff run --release` gave
 `SIGNOFF PASS` for `signoff/dundee_pur.toml` and `signoff/dundee_pur_eco.toml` with nothing open, and
 `make handoff` wrote both view sets (run record Release 1.1). The RTL stays frozen at `569e2d3`.
-
-Version 1.0 is rebuilt from commit `3c98b3d` (run record Release 1.0). The run record Release 1.1 gives
-the figures of both releases side by side.
+Version 1.0 is rebuilt from commit `3c98b3d` (run record Release 1.0). The run records Release 1.1
+and Release 1.2 give the figures of the releases side by side.
 
 The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of 2,059.68 x 1,357.02 um
 (2,795,027 um2), fixed from 52% utilization as the design plan derives in section Floorplan.
@@ -63,13 +80,21 @@ The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of 2,059.68 x 1,357
 | Setup and hold after the kit update, same limits | 0 ns | setup +0.770 ns, hold +0.069 ns (max and min RC) | ECO sign-off slack, `da01a2d` |
 | Hold-buffer area before and after the update | recorded | 8,446.0 um2 before, 11,300.1 um2 after | update record, release run, `da01a2d` |
 | After the kit update: banned cells, placement kept | 0, 90% | 0 banned; 99.94% of standard cells kept (36 moved); every spare and decap cell kept | `make eco-check`, `da01a2d` |
-| Timing models against flat timing | within 10 ps (outputs), 5 ps (input arcs) | 0.3 ps and 0.1 ps at most, six models | `make check-models`, `da01a2d` |
+| Timing models against flat timing | within 10 ps (outputs), 5 ps (input arcs) | 0.3 ps and 0.1 ps at most, six models; 0.1 ps for the revision's three | `make check-models`, `da01a2d`; `5b5d92d` |
+| Metal revision 1: cells added, removed, moved or resized, fill and decap included | 0 | 0; 63 nets routed again and no other | revision sign-off frozen, `make rev1-eco-check`, `5b5d92d` |
+| Metal revision 1: layers below Metal1 | unchanged | unchanged; 8 masks to remake, Via1 to Metal5 | `make mask-changes`, `5b5d92d` |
+| Metal revision 1: setup and hold, same limits | 0 ns | setup +0.769 ns, hold +0.069 ns; paths through the change +1.717 ns and +0.101 ns | revision sign-off slack, `make rev1-new-paths`, `5b5d92d` |
+| Metal revision 1: banned cells, hold-buffer area | 0, recorded | 0; 11,300.1 um2, as in 1.1 | revision update record, `5b5d92d` |
+| Metal revision 1: drop, current density, DRC, LVS, antennas, extra rules | as the baseline | 0.174%; 22.5% of the limit; 0, clean, 0 and 0 with the stricter deck; 0 markers, the same 11 minimum-density rules as 1.1 | revision sign-off, project checks, `5b5d92d`; extra-rules run at `824cc3b` |
+| Metal revision 1: function | the interface specification | 12 bench runs pass on the patched copy; a set meets a clear 5 times, and the flag is right every cycle | revision sign-off bench, `make rev1-flag-sim`, `5b5d92d` |
+| Metal revision 1: coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines, 99.7% branches, 28 of 30 and 19 of 20 on the patched RTL | revision sign-off, `5b5d92d` |
 
 Closed: specification and review table, RTL at full size with `NPEAK` set from the first synthesis,
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
 power grid, spare cells, placement, clock trees, decap, routing, GDS and the whole sign-off of the
-baseline; the derived kit, the ECO and its sign-off; the hand-off views of both with their manifest
-and update record (`make handoff`).
+baseline; the derived kit, the ECO and its sign-off; metal revision 1 on the spare cells, with its
+patched RTL, bench and model, its change script, mask change list and sign-off; the hand-off views of
+all three with their manifest and update records (`make handoff`).
 
 Open: nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
 obligation (integration notes, section Metal fill and density). What the sign-off did not check is
@@ -84,7 +109,10 @@ check stands outside the sign-off's bench, which may not reach inside the design
 project check on the RTL only. The decap is sized from one cycle's charge with estimated macro and
 N-well capacitance, and no dynamic drop analysis was run. The Metal1 spacing marker held against decap
 placed after routing could not be shown on this block (run record Decap placed after detailed
-routing), so inserting the decap before routing avoids no marker that was seen here.
+routing), so inserting the decap before routing avoids no marker that was seen here. Metal revision
+1's two flip-flops stay out of the scan chains, so scan does not test them or the logic that only they
+observe, and its models' minimum `clk_core` insertion delay is 0.16 ns lower than release 1.1's
+(integration notes, section Clocks).
 
 ## Layout of the repository
 
@@ -94,10 +122,11 @@ routing), so inserting the decap before routing avoids no marker that was seen h
 | `rtl/` | SystemVerilog, one module per file, top `dundee_pur` |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
+| `eco/` | the patches of metal revision 1 (RTL, model, bench, bound flag check), applied to a copy by `make rev1-source` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS), the kit update, the ECO, the hand-off views |
+| `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS), the kit update, the ECO, metal revision 1's change, the hand-off views |
 | `scripts/` | project checks beside sign-off |
-| `signoff/` | sign-off configurations of the baseline and the ECO and of their extra DRC runs, shared settings, limits and supply feed points |
+| `signoff/` | sign-off configurations of the baseline, the ECO and metal revision 1 and of their extra DRC runs, shared settings, limits and supply feed points |
 | `tools/` | tool commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
 | `tests/` | scan-shift and four-state testbenches, the generated cases, fault generators |
 | `runs/` | run table and run records |
@@ -108,16 +137,18 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), then
-synthesis and the flow through placement, the floorplan and scan check, the early sign-off of the placed
-design in both modes, and the equivalence of the placed netlist with the RTL. It takes about 4 minutes
-on 8 threads.
+It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), then those of
+metal revision 1 on its patched copy (lock, design, bench, mutants), then synthesis and the flow
+through placement, the floorplan and scan check, the early sign-off of the placed design in both
+modes, and the equivalence of the placed netlist with the RTL. It takes about 6 minutes on 8 threads.
 
-`make signoff` rebuilds the baseline and the ECO to GDS, runs the whole sign-off of each into
-`build/signoff/full` and `build/signoff/eco`, and then the project's own checks (`make check-targets
-scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models scan-enable-timing
-current-density`). From an empty build folder it took 57 minutes on 8 threads in the 1.1 release run, which
-shared the machine with two extra-rule DRC runs for most of that time (36 minutes alone in release 1.0).
+`make signoff` rebuilds the baseline, the ECO and metal revision 1 to GDS, runs the whole sign-off of
+each into `build/signoff/full`, `build/signoff/eco` and `build/signoff/rev1`, and then the project's own
+checks (`make check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim
+check-models scan-enable-timing current-density` and the revision's `rev1-check-floorplan rev1-scan-sim
+rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-eco-check equivalence-rev1 rev1-new-paths
+rev1-antenna-strict mask-changes`). From an empty build folder it took 78 minutes on 8 threads in the 1.2
+release run.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
@@ -129,14 +160,22 @@ capacitance between the rails, from which the design plan sizes the decap.
 its GDS under `build/dundee_pur_eco`; `make eco-check` holds it to its targets, and `make signoff`
 signs off both the baseline and the ECO. `make eco-views` writes the ECO's views.
 
+`make rev1-source` writes metal revision 1's patched copy and design file under
+`build/dundee_pur_rev1`, which `signoff run signoff/dundee_pur_rev1.toml` needs. `make rev1-gds` runs
+the change on the ECO's routed database and writes the revision's GDS and reference netlist,
+`make rev1-views` its views, `make mask-changes` the mask change list, and `make rev1-change-map` the
+picture above. `make spare-table` marks each group's cells as used by the revision or left.
+
 `make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS,
 netlist, both SDC files, LEF, and a Liberty model and SPEF for each of the slow, typical and fast
 corners) and checks that every model holds every pin of the LEF; `make check-models` compares each
 model's output arrivals and input setup and hold arcs with the flat routed block. `make handoff`
-collects the baseline's and the ECO's views in `build/handoff` with a manifest and the update record.
+collects the baseline's, the ECO's and the revision's views in `build/handoff` with a manifest and the
+update records.
 The integration notes tell the chip team how to place, power, time and test the block.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
 open tools OpenROAD, OpenSTA, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
-`SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` (baseline) and of
-`signoff run signoff/dundee_pur_eco.toml` (ECO) counts as signed off.
+`SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` (baseline), of
+`signoff run signoff/dundee_pur_eco.toml` (ECO) and of `signoff run signoff/dundee_pur_rev1.toml`
+(metal revision 1) counts as signed off.
