@@ -33,6 +33,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 
 SDC := constraints/func.sdc
+# The files that the functional constraints read, and those that synthesis reads
+SDC_FILES ?= $(SDC)
+SYNTH_SDC_FILE ?= $(SDC)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS FINAL
@@ -62,15 +65,15 @@ run_layout = @mkdir -p $(RESULTS) $(REPORTS) $(LOGS); \
 	$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
 
 # SYNTHESIS
-$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/check_log.sh $(SDC)
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/check_log.sh $(SDC_FILES)
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	SYNTH_DIR=$(SYNTH) TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
-	    SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	    SYNTH_SDC=$(SYNTH_SDC_FILE) RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	$(CHECK_LOG) $(LOGS)/synth.log
 
 # FLOORPLAN
-$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC)
+$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC_FILES)
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1)
 
@@ -109,13 +112,13 @@ MODES := func $(SDC) shift constraints/shift.sdc
 CORNERS_ENV = FAST_LIBS="$(FAST_LIBS)" MODES="$(MODES)"
 TREE_ENV = $(CORNERS_ENV) CLOCK_TREE_BUILT=1
 
-$(STAMPS)/cts.sum: $(RESULTS)/7_place.def flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC) constraints/shift.sdc
+$(STAMPS)/cts.sum: $(RESULTS)/7_place.def flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILES) constraints/shift.sdc
 $(RESULTS)/8_cts.odb: $(STAMPS)/cts.sum
 	$(call run_layout,cts,IN_DB=$(RESULTS)/7_place.odb $(CORNERS_ENV))
 	$(CHECK_LOG) $(LOGS)/cts.log
 
 $(STAMPS)/global_route.sum: $(RESULTS)/8_cts.odb flow/load.tcl flow/reports.tcl flow/routing_layers.tcl \
-    flow/global_route.tcl $(SDC) constraints/shift.sdc
+    flow/global_route.tcl $(SDC_FILES) constraints/shift.sdc
 $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 	$(call run_layout,global_route,IN_DB=$(RESULTS)/8_cts.odb $(TREE_ENV))
 
@@ -132,7 +135,7 @@ $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
 # Fill, then the DEF, netlist, SDC and SPEF of the routed design, and its GDS from the kit's own cell and
 # macro layouts.
 # No DEF with a net that extraction finds open is handed on.
-$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl flow/open_nets.tcl $(SDC) \
+$(STAMPS)/final.sum: $(RESULTS)/10_route.odb flow/load.tcl flow/reports.tcl flow/final.tcl flow/open_nets.tcl $(SDC_FILES) \
     constraints/shift.sdc
 $(FINAL)/$(TOP).def: $(STAMPS)/final.sum
 	$(call run_layout,final,IN_DB=$(RESULTS)/10_route.odb WRITE_DEF=1 $(TREE_ENV))
@@ -275,6 +278,47 @@ $(REV1)/final/$(TOP).gds: $(STAMPS)/rev1_gds.sum
 	$(KLAYOUT) -rd def_file=$(REV1)/final/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
 	    -rd lef="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(REV1)/logs/gds.log 2>&1 || { tail $(REV1)/logs/gds.log; exit 1; }
 rev1-gds: $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v
+
+# SPEED GRADE 150
+# The metal revision's function, with the grade's own timing patches from grade150/, laid out anew on the
+# updated kit with the core clock at 150 MHz. The layout runs the block's own stages in a make of its own
+# on the grade's build folder, kit, RTL and constraints. The grade's kit is the updated kit with its
+# max-RC wires for the flow's estimates and extraction (S1 of the plan review).
+G150 := build/dundee_pur_150
+G150_SRC := $(G150)/src
+G150_KIT := $(G150)/kit
+G150_PATCHES := $(sort $(wildcard grade150/*.patch))
+G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G150)/design.json"))["files"]))')
+G150_SDC := constraints/func_150.sdc
+G150_FLOW_SDC := constraints/func_150_flow.sdc
+G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(G150_KIT) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) \
+    SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
+G150_LEFS := $(ECO_LEFS)
+.PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds
+
+$(STAMPS)/g150_source.sum: $(REV1_COPIED) $(REV1_PATCHES) $(G150_PATCHES) scripts/grade_design.py $(G150_SDC)
+$(G150)/design.json: $(STAMPS)/g150_source.sum
+	rm -rf $(G150_SRC)
+	mkdir -p $(G150_SRC)
+	cp --parents $(REV1_COPIED) $(G150_SRC)/
+	for patch in $(REV1_PATCHES) $(G150_PATCHES); do patch -s -p1 -d $(G150_SRC) < $$patch || exit 1; done
+	cd $(G150_SRC) && python3 -m model.gen_cases > ../gen_cases.log
+	python3 scripts/grade_design.py $(G150_SRC) $@ --clock clk_core=6.6667 --sdc $(G150_SDC)
+grade150-source: $(G150)/design.json
+
+$(STAMPS)/g150_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py
+$(G150_KIT)/setRC.tcl: $(STAMPS)/g150_kit.sum
+	rm -rf $(G150_KIT)
+	mkdir -p $(G150_KIT)
+	ln -s $(abspath $(KIT_ECO))/lef $(abspath $(KIT_ECO))/lib $(G150_KIT)/
+	ln -s $(abspath $(KIT_ECO))/rcx_patterns_max.rules $(G150_KIT)/rcx_patterns.rules
+	ln -s $(LAYER_MAP) $(G150_KIT)/sg13g2.map
+	python3 flow/scale_set_rc.py $(KIT_ECO)/setRC.tcl $@ 1.12
+grade150-kit: $(G150_KIT)/setRC.tcl
+
+grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds: grade150-%: \
+    $(G150)/design.json $(G150_KIT)/setRC.tcl
+	$(MAKE) --no-print-directory $* $(G150_VARS)
 
 # HAND-OFF VIEWS
 # The routed design's GDS and netlist, its constraints with their reference pins written out, its

@@ -72,8 +72,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 # ROOM FOR THE KIT UPDATE
 # The kit update bans the drive-1 buffer and inverter, and the ECO replaces each in place by its drive-2
-# version, one site wider. A free site east of each lets the replacement keep its origin.
-set_placement_padding -masters {sg13g2_inv_1 sg13g2_buf_1} -right 1
+# version, one site wider. A free site east of each lets the replacement keep its origin. A layout on the
+# updated kit has neither cell and needs no such room.
+set padded_masters {}
+foreach name {sg13g2_inv_1 sg13g2_buf_1} {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend padded_masters $name
+    }
+}
+if {[llength $padded_masters]} {
+    set_placement_padding -masters $padded_masters -right 1
+}
 
 proc save_stage {name} {
     write_db $::env(RESULTS)/$name.odb

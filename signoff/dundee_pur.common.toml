@@ -3,14 +3,6 @@ patience = 4
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [timing]
 max_fanout = 8
 

@@ -1,4 +1,4 @@
-include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml"]
+include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml", "signoff/dundee_pur.modes.toml"]
 
 # The patched copy of the RTL and bench (make rev1-source), so that every functional check judges the
 # revision's function

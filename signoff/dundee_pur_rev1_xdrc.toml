@@ -1,6 +1,6 @@
 # The metal revision with the kit's extra DRC rules and its density rules on. Run with --only drc; every
 # other setting is that of signoff/dundee_pur_rev1.toml.
-include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml"]
+include = ["signoff/dundee_pur.limits.toml", "signoff/dundee_pur.power.toml", "signoff/dundee_pur.common.toml", "signoff/dundee_pur.modes.toml"]
 design = "build/dundee_pur_rev1/design.json"
 
 [files]
