@@ -73,9 +73,9 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 	$(CHECK_LOG) $(LOGS)/synth.log
 
 # FLOORPLAN
-$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC_FILES)
+$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC_FILES) $(PIN_DEF_FILES) $(if $(PIN_DEF_FILES),flow/pins_from_def.tcl)
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1)
+	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1 $(if $(PIN_DEF_FILES),PIN_DEF=$(PIN_DEF_FILES)))
 
 $(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl
 $(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.sum
@@ -291,7 +291,7 @@ G150_PATCHES := $(sort $(wildcard grade150/*.patch))
 G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G150)/design.json"))["files"]))')
 G150_SDC := constraints/func_150.sdc
 G150_FLOW_SDC := constraints/func_150_flow.sdc
-G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(G150_KIT) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) \
+G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(G150_KIT) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
 .PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds
@@ -316,8 +316,16 @@ $(G150_KIT)/setRC.tcl: $(STAMPS)/g150_kit.sum
 	python3 flow/scale_set_rc.py $(KIT_ECO)/setRC.tcl $@ 1.12
 grade150-kit: $(G150_KIT)/setRC.tcl
 
+# The released part's pins, from a copy of the 1.1 updated-kit DEF. The grade's own make sees no rule for
+# it, so that it never turns to the ECO's stages with the grade's settings.
+ifneq ($(BUILD),$(G150))
+$(G150)/released_pins.def: $(ECO)/final/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds: grade150-%: \
-    $(G150)/design.json $(G150_KIT)/setRC.tcl
+    $(G150)/design.json $(G150_KIT)/setRC.tcl $(G150)/released_pins.def
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
 # HAND-OFF VIEWS

@@ -253,4 +253,10 @@ set_io_pin_constraint -pin_names [dict get $pins north] -region top:$spine_x0-$s
 set_io_pin_constraint -pin_names [dict get $pins south] -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
 
+# A drop-in replacement of a released part takes that part's pins instead.
+if {[info exists ::env(PIN_DEF)]} {
+    source [file dirname [info script]]/pins_from_def.tcl
+    copy_pins_from_def $::env(PIN_DEF)
+}
+
 save_stage 1_floorplan
