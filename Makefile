@@ -291,7 +291,7 @@ G150_PATCHES := $(sort $(wildcard grade150/*.patch))
 G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G150)/design.json"))["files"]))')
 G150_SDC := constraints/func_150.sdc
 G150_FLOW_SDC := constraints/func_150_flow.sdc
-G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(G150_KIT) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
+G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
 .PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds
@@ -328,6 +328,13 @@ grade150-synth grade150-place grade150-cts grade150-route grade150-final grade15
     $(G150)/design.json $(G150_KIT)/setRC.tcl $(G150)/released_pins.def
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
+# The grade's layout files, made by its own make
+.PHONY: grade150-layout
+grade150-layout: grade150-gds
+ifneq ($(BUILD),$(G150))
+$(G150)/final/$(TOP).gds $(G150)/final/$(TOP).def $(G150)/final/$(TOP).v $(G150)/synth/$(TOP).v: grade150-layout ;
+endif
+
 # HAND-OFF VIEWS
 # The routed design's GDS and netlist, its constraints with their reference pins written out, its
 # abstract LEF, and a Liberty model and SPEF for each corner, each written in a session of its own from
@@ -355,7 +362,7 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 views: $(FINAL)/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib) $(VIEWS)/$(TOP).lef
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
 	for mode in func shift; do \
-	    VIEW_LIBS="$(slow_LIBS)" MODE_SDC=constraints/$$mode.sdc VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
+	    VIEW_LIBS="$(slow_LIBS)" MODE_SDC=constraints/$$mode.sdc MODE_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
 	        $(OPENROAD) flow/resolve_sdc.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
 	done
 	TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib)" \
@@ -385,7 +392,7 @@ eco-views: $(ECO)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TO
 	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_VIEWS)/
 	for mode in func shift; do \
 	    FINAL=$(ECO)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_slow_LIBS)" MODE_SDC=constraints/$$mode.sdc \
-	        VIEW_SDC=$(ECO_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(ECO)/logs/views_$$mode.log 2>&1 \
+	        MODE_SPEF=$(ECO_VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(ECO_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(ECO)/logs/views_$$mode.log 2>&1 \
 	        || { tail -20 $(ECO)/logs/views_$$mode.log; exit 1; }; \
 	done
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
@@ -409,11 +416,36 @@ rev1-views: $(REV1)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(REV1_VIEWS)/$
 	cp $(REV1)/final/$(TOP).gds $(REV1)/final/$(TOP).v $(REV1_VIEWS)/
 	for mode in func shift; do \
 	    FINAL=$(REV1)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_slow_LIBS)" MODE_SDC=constraints/$$mode.sdc \
-	        VIEW_SDC=$(REV1_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(REV1)/logs/views_$$mode.log 2>&1 \
+	        MODE_SPEF=$(REV1_VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(REV1_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(REV1)/logs/views_$$mode.log 2>&1 \
 	        || { tail -20 $(REV1)/logs/views_$$mode.log; exit 1; }; \
 	done
 	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(REV1_VIEWS)/$(TOP).lef \
 	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(REV1_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
+
+# The speed grade's views, on the updated kit, from the grade's constraints
+G150_VIEWS := $(G150)/views
+.PHONY: grade150-views
+
+$(STAMPS)/g150_views.sum: $(G150)/final/$(TOP).def flow/views.tcl $(G150_SDC) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX))
+$(G150_VIEWS)/$(TOP)_%.lib: $(STAMPS)/g150_views.sum
+	@mkdir -p $(@D) $(G150)/logs
+	FINAL=$(G150)/final LEFS="$(ECO_LEFS)" SDC=$(G150_SDC) VIEW_LIBS="$(eco_$*_LIBS)" CORNER=$* VIEW_LIB=$@ \
+	    RCX_RULES=$(eco_$*_RCX) VIEW_SPEF=$(G150_VIEWS)/$(TOP)_$*.spef \
+	    $(if $(filter slow,$*),VIEW_LEF=$(G150_VIEWS)/$(TOP).lef) \
+	    $(OPENROAD) flow/views.tcl > $(G150)/logs/views_$*.log 2>&1 || { tail -20 $(G150)/logs/views_$*.log; exit 1; }
+
+$(G150_VIEWS)/$(TOP).lef: $(G150_VIEWS)/$(TOP)_slow.lib
+
+grade150-views: $(G150)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(G150_VIEWS)/$(TOP)_$(c).lib) $(G150_VIEWS)/$(TOP).lef
+	cp $(G150)/final/$(TOP).gds $(G150)/final/$(TOP).v $(G150_VIEWS)/
+	for mode in func shift; do \
+	    sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(G150_SDC); \
+	    FINAL=$(G150)/final LEFS="$(ECO_LEFS)" VIEW_LIBS="$(eco_slow_LIBS)" MODE_SDC=$$sdc \
+	        MODE_SPEF=$(G150_VIEWS)/$(TOP)_slow.spef VIEW_SDC=$(G150_VIEWS)/$(TOP)_$$mode.sdc $(OPENROAD) flow/resolve_sdc.tcl > $(G150)/logs/views_$$mode.log 2>&1 \
+	        || { tail -20 $(G150)/logs/views_$$mode.log; exit 1; }; \
+	done
+	TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef VIEW_LEF=$(G150_VIEWS)/$(TOP).lef \
+	    VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(G150_VIEWS)/$(TOP)_$(c).lib)" $(OPENROAD) scripts/check_views.tcl
 
 # Each timing model against the flat routed block: the arrival of every output after its clock edge, at
 # the model's smallest load, and the setup and hold slack of every input switching at the edge of each
@@ -432,8 +464,14 @@ rev1_VIEWS := $(REV1)/views
 rev1_slow_LIBS := $(ECO_SLOW_LIBS)
 rev1_typ_LIBS := $(eco_typ_LIBS)
 rev1_fast_LIBS := $(ECO_FAST_LIBS)
-MODEL_RUNS := $(foreach v,base eco rev1,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
-MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib)
+g150_FINAL := $(G150)/final
+g150_VIEWS := $(G150_VIEWS)
+g150_slow_LIBS := $(ECO_SLOW_LIBS)
+g150_typ_LIBS := $(eco_typ_LIBS)
+g150_fast_LIBS := $(ECO_FAST_LIBS)
+MODEL_RUNS := $(foreach v,base eco rev1 g150,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
+    $(G150_VIEWS)/$(TOP)_$(c).lib)
 .PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
 
 check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
@@ -464,7 +502,8 @@ scan_enable_run = TIMING_LIBS="$(5)" NETLIST=$(2) SPEF=$(3) CORNER=$(4) \
 	echo "$(1):"; grep -e '^FAIL' -e '^setup' -e '^hold' -e '^SCAN ENABLE' $(SCAN_ENABLE)/$(1).log || tail -5 $(SCAN_ENABLE)/$(1).log;
 .PHONY: scan-enable-timing
 
-scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib)
+scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
+    $(G150_VIEWS)/$(TOP)_$(c).lib)
 	@mkdir -p $(SCAN_ENABLE); status=0; \
 	$(call scan_enable_run,base_slow,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_slow.spef,slow,$(SLOW_LIBS)) \
 	$(call scan_enable_run,base_fast,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_fast.spef,fast,$(FAST_LIBS)) \
@@ -472,6 +511,8 @@ scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/
 	$(call scan_enable_run,eco_fast,$(ECO)/final/$(TOP).v,$(ECO_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	$(call scan_enable_run,rev1_slow,$(REV1)/final/$(TOP).v,$(REV1_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
 	$(call scan_enable_run,rev1_fast,$(REV1)/final/$(TOP).v,$(REV1_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
+	$(call scan_enable_run,g150_slow,$(G150)/final/$(TOP).v,$(G150_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
+	$(call scan_enable_run,g150_fast,$(G150)/final/$(TOP).v,$(G150_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	exit $$status
 
 # CHECKS AND VIEWS
@@ -579,8 +620,17 @@ REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
 REV1_SIGNOFF_OUT ?= build/signoff/rev1
 .PHONY: $(REV1_CHECKS)
 
+# THE SPEED GRADE'S CHECKS
+# The block's checks run on the grade in its own make, where they find the grade's layout, RTL and kit. The
+# list-full check runs on the grade's RTL and bench. Every layout and netlist of the grade must be free of
+# banned cells, and the hand-off SDC must time the routed grade as the project's constraints do.
+G150_CHECKS := grade150-check-targets grade150-scan-sim grade150-xprop-sim grade150-counter-sim grade150-flag-sim \
+    grade150-antenna-strict grade150-banned-cells equivalence-grade150 grade150-handoff-sdc
+G150_SIGNOFF_OUT ?= build/signoff/g150
+.PHONY: $(G150_CHECKS)
+
 PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
-    scan-enable-timing current-density $(REV1_CHECKS)
+    scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS)
 project-checks: $(PROJECT_CHECKS)
 
 
@@ -645,6 +695,58 @@ rev1-new-paths: $(foreach c,slow fast,$(REV1_VIEWS)/$(TOP)_$(c).lib)
 rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
 
+grade150-check-targets: grade150-cts
+	$(MAKE) --no-print-directory check-targets $(G150_VARS) SDC=$(G150_SDC)
+
+grade150-scan-sim grade150-xprop-sim grade150-antenna-strict: grade150-%: grade150-layout
+	$(MAKE) --no-print-directory $* $(G150_VARS)
+
+grade150-counter-sim: $(G150)/design.json
+	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(G150_RTL)" BENCH_DIR=$(G150_SRC)/tb VERIFY=$(G150)/verify
+
+grade150-flag-sim: $(G150)/design.json
+	@mkdir -p $(G150)/verify
+	$(call SIMULATE,dundee_pur_tb) $(G150_SRC)/tb/dundee_pur_tb.sv $(G150_SRC)/tb/pur_flag_check.sv $(or $(FLAG_RTL),$(G150_RTL)) \
+	    $(CELL_MODELS) +test=registers > $(G150)/verify/flag_sim.log 2>&1 || { tail -30 $(G150)/verify/flag_sim.log; exit 1; }
+	@grep -e '^list_full ' -e 'BENCH' $(G150)/verify/flag_sim.log
+	@! grep -q -e '^ERROR' -e '^%Error' $(G150)/verify/flag_sim.log
+	@grep -q '^BENCH PASS' $(G150)/verify/flag_sim.log
+
+# BANNED_FILES can name a layout with a banned cell put in.
+grade150-banned-cells: grade150-layout
+	python3 scripts/check_banned.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	    $(or $(BANNED_FILES),$(G150)/synth/$(TOP).v $(G150)/layout/7_place.def $(G150)/final/$(TOP).def $(G150)/final/$(TOP).v)
+
+equivalence-grade150: grade150-place
+	$(MAKE) --no-print-directory equivalence $(G150_VARS)
+
+# The hand-off SDC of each mode against the project's constraints, on the routed grade at the slow corner:
+# every path group's worst slack and every endpoint's slack must agree, in any order. Both are timed in OpenROAD, as
+# sign-off times them, because the helper that finds the reference pins leaves the macros out only there.
+# HANDOFF_SDC_DIR can name a folder of hand-off SDC files with a fault put in.
+sdc_figures = TIMING_LIBS="$(ECO_SLOW_LIBS)" LEFS="$(ECO_LEFS)" NETLIST=$(G150)/final/$(TOP).v SPEF=$(G150_VIEWS)/$(TOP)_slow.spef MODE_SDC=$(2) \
+	    $(OPENROAD) scripts/sdc_figures.tcl > $(G150)/handoff_sdc/$(1).txt 2>&1; \
+	grep -q '^SDC FIGURES DONE' $(G150)/handoff_sdc/$(1).txt || { tail -5 $(G150)/handoff_sdc/$(1).txt; status=1; };
+grade150-handoff-sdc: grade150-views
+	@mkdir -p $(G150)/handoff_sdc; status=0; \
+	$(call sdc_figures,func_project,$(G150_SDC)) \
+	$(call sdc_figures,func_handoff,$(or $(HANDOFF_SDC_DIR),$(G150_VIEWS))/$(TOP)_func.sdc) \
+	$(call sdc_figures,shift_project,constraints/shift.sdc) \
+	$(call sdc_figures,shift_handoff,$(or $(HANDOFF_SDC_DIR),$(G150_VIEWS))/$(TOP)_shift.sdc) \
+	for mode in func shift; do \
+	    grep -e worst -e endpoint $(G150)/handoff_sdc/$${mode}_project.txt | LC_ALL=C sort > $(G150)/handoff_sdc/$${mode}_project.lines; \
+	    grep -e worst -e endpoint $(G150)/handoff_sdc/$${mode}_handoff.txt | LC_ALL=C sort > $(G150)/handoff_sdc/$${mode}_handoff.lines; \
+	    if [ -s $(G150)/handoff_sdc/$${mode}_project.lines ] && \
+	        cmp -s $(G150)/handoff_sdc/$${mode}_project.lines $(G150)/handoff_sdc/$${mode}_handoff.lines; then \
+	        echo "pass $$mode: $$(grep -c endpoint $(G150)/handoff_sdc/$${mode}_project.lines) lines equal"; \
+	        grep worst $(G150)/handoff_sdc/$${mode}_project.lines; \
+	    else \
+	        echo "fail $$mode: the hand-off SDC times the grade differently"; \
+	        diff $(G150)/handoff_sdc/$${mode}_project.lines $(G150)/handoff_sdc/$${mode}_handoff.lines | head -10; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 .PHONY: eco-scan-sim
 eco-scan-sim: $(ECO)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/final/$(TOP).v VERIFY=$(ECO)/verify
@@ -659,6 +761,8 @@ current-density:
 	    --current $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	python3 scripts/check_current_density.py --def $(REV1)/final/$(TOP).def --lef $(ECO_LEFS) \
 	    --current $(REV1_SIGNOFF_OUT)/ir/VDD.current.csv $(REV1_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	python3 scripts/check_current_density.py --def $(G150)/final/$(TOP).def --lef $(ECO_LEFS) \
+	    --current $(G150_SIGNOFF_OUT)/ir/VDD.current.csv $(G150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	exit $$status
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
@@ -668,11 +772,12 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def \
-    $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json
+    $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json $(G150)/final/$(TOP).gds $(G150)/design.json
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_150.toml -j $(THREADS) --out $(G150_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
