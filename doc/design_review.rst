@@ -4,9 +4,9 @@ Dundee-PUR design review
 The plan was reviewed before design work against the requirements alone.
 Every finding below was shown with a failing case and is fixed in the plan and the specification.
 Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, P1 from
-the project's own bench runs, and M1 to M3 from the review of metal revision 1. Each is
-covered by the bench run or layout run named in the last column. Bench runs are named by their
-plusargs.
+the project's own bench runs, M1 to M3 from the review of metal revision 1, and S1 to S3 of section
+Speed grade 150 from the review of that part. Each is covered by the bench run or layout run named in
+the last column. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,54 @@ patched copy of the RTL, bench and model.
      - Every sign-off configuration names its own design file. The revision's names the patched copy.
      - Revision sign-off: rtl, bench, gatesim, coverage and mutants on the patched copy. A
        configuration under the 1.1 shared settings that names another design file is refused.
+
+Speed grade 150
+---------------
+
+Speed grade 150 runs the function of metal revision 1 at 150 MHz, laid out anew on the updated kit
+(design plan, section Speed grade 150). Findings S1 to S3 of this section come from the review of the
+grade's plan and are separate from S1 to S4 of the first table. The grade's own sign-off configuration
+runs the held bench on the grade's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The merge into the hand-over register keeps about +0.16 ns at 150 MHz only if the new layout
+       times it as 1.1 did. A new layout moves endpoint slack by about 0.25 ns, max RC costs the merge
+       about 0.2 ns, and the flow's repair sees it 0.25 to 0.6 ns better than sign-off does. Placed, it
+       reads +0.7 to +1.2 ns, so a rule that changes the RTL only where a placed path misses never
+       fires, and sign-off lands near +0.16 ns, give or take 0.25 ns.
+     - high
+     - Repairs on max-RC parasitics with 0.36 ns of setup margin on ``clk_core`` and 0.60 ns on the
+       peak list's registers. RTL changes are decided on routed slack at the slow corner with max RC.
+       The merge is restructured within its cycle at the grade's first placement if its projected
+       routed slack is under 0.2 ns.
+     - The run record Speed grade 150 (trial placement and routed run, merge and matcher paths at
+       the slow corner with max RC), the grade's sign-off slack
+   * - S2
+     - A timing patch that adds a register between the pair sequencer and the router keeps throughput
+       and latency, but the issue window falls from 228 to 227 cycles. The crossing with every pair in
+       one bank then writes 227 updates and ``PAIRS_DROPPED`` reads 29, and the moved counter events
+       miss the accesses that the counter case aims at them. The held bench, model and cases fail and
+       may not change.
+     - high
+     - A timing patch keeps every cycle that the specification and the held model fix: the 228-cycle
+       issue window, the counter event cycles, the hand-over window, the 8-cycle margin after the swap
+       and the port timing. It retimes within the existing stages, and a stage that must be added is
+       made up in the same pipeline, with the bank drain shown to end before the swap.
+     - The held bench on the grade's RTL (``test=contention``, ``test=saturate``,
+       ``test=counters``), ``make grade150-counter-sim``
+   * - S3
+     - The plan left 0.76 ns for wire and skew on the macro read path, and a ceiling near 170 MHz,
+       from a setup of 0.1 ns. The capture flip-flops are scan flip-flops with 0.22 to 0.34 ns of setup
+       at the slow corner.
+     - medium
+     - 0.54 to 0.66 ns is left at 150 MHz, and the ceiling is about 163 to 166 MHz.
+     - The grade's sign-off slack of the macro read path

@@ -4,8 +4,9 @@ Dundee-PUR interface
 Dundee-PUR takes the hits of the two arms of the forward-proton timing detector, one frame per bunch
 crossing from each arm, and the central tracker's vertices for the same crossing. It returns one record
 for each peak that it finds in the crossing's z-time histogram, with the vertex that the peak was
-matched to. This note gives everything that is seen at the ports and registers, for release 1.1 and
-for metal revision 1. The two differ only in the registers, as section Versions describes. Cycle
+matched to. This note gives everything that is seen at the ports and registers, for release 1.1,
+for metal revision 1 and for speed grade 150. Revision 1 differs from 1.1 only in the registers, and
+the speed grade from revision 1 only in its core clock, as section Versions describes. Cycle
 numbers are rising edges of ``clk_core`` at which the pins are sampled.
 
 Ports
@@ -24,7 +25,7 @@ output comes from a flip-flop.
    * - ``clk_core``
      - in
      - 1
-     - Core clock, 137.5 MHz (7.2727 ns)
+     - Core clock, 137.5 MHz (7.2727 ns), or 150 MHz (6.6667 ns) in speed grade 150
    * - ``clk_reg``
      - in
      - 1
@@ -556,3 +557,18 @@ every cycle rule above are the same in both.
 Software tells the versions apart by reading ``REVISION``, which is 0 in release 1.1 and 1 in
 revision 1. Software that uses ``list_full`` must check ``REVISION`` first, because release 1.1
 reads ``STATUS[3]`` as 0 however many peaks its crossings find.
+
+Speed grade 150
+~~~~~~~~~~~~~~~
+
+Speed grade 150 is a second part of the block with the function of metal revision 1. It runs
+``clk_core`` at 150 MHz (6.6667 ns) and has the same ports and pins as the 137.5 MHz part.
+
+* ``REVISION`` reads 1 and ``STATUS[3]`` is ``list_full``, exactly as in revision 1. ``REVISION``
+  counts function revisions, not parts, so software cannot tell the speed grade from revision 1 by its
+  registers.
+* Every cycle rule above holds unchanged. A crossing can enter every 256 cycles, 585,938 crossings a
+  second, and without bank contention the last record leaves within 640 cycles of the first hit.
+* The port budgets stay in nanoseconds: hits 3.3 ns, vertex data and ``vtx_ready`` 4.7 ns, results
+  2.9 ns and the register port 12.5 ns, as the integration notes give them for the 137.5 MHz part.
+* ``clk_reg`` and the register port's handshake are unchanged.

@@ -453,3 +453,90 @@ bench, gate simulation, coverage, mutants and the comparison with the RTL judge 
 function. Its frozen table starts from the 1.1 updated-kit DEF and keeps the ports, pins, pin order,
 outline, placement and base layers. The mask change list compares the revision's GDS with the 1.1
 updated-kit GDS layer by layer and fails if any layer but the interconnect differs.
+
+Speed grade 150
+---------------
+
+Speed grade 150 is a second part of the block that runs ``clk_core`` at 150 MHz (6.6667 ns). At one
+crossing every 256 cycles it takes 585,938 crossings a second against the trigger's 500 kHz. It has the
+function of metal revision 1, so ``REVISION`` reads 1, and the 137.5 MHz part's outline, pins and pin
+order. Every layer is laid out anew on the updated kit. Port budgets in nanoseconds, ``clk_reg``,
+uncertainty and derates are the block's, and the crossing and reset bounds are one period
+(``constraints/func_150.sdc``).
+
+We took the budget from the routed 1.1 updated-kit layout, its netlist and max-RC SPEF at
+``slow_1p08V_125C``, timed by ``scripts/grade_budget.tcl`` against the block's constraints and the
+grade's. No endpoint fails at 6.6667 ns, but 398 come under 0.7 ns, against none at 7.2727 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 1.1 at 7.2727 ns
+     - At 6.6667 ns
+     - The grade's flow
+   * - Peak-list merge into the hand-over register
+     - +0.770 ns
+     - +0.164 ns, 121 under 0.7 ns
+     - 0.60 ns repair margin, restructured if needed (below)
+   * - Matcher edge and greedy paths
+     - +1.013 ns
+     - +0.407 ns, 234 under 0.7 ns
+     - 0.36 ns repair margin
+   * - Vertex edge registers and ``vtx_ready``
+     - +1.010 ns
+     - +0.404 ns, 39 under 0.7 ns
+     - Edge registers with no logic, as in the block
+   * - Macro read into its capture flip-flops
+     - +1.411 ns
+     - +0.805 ns
+     - Capture flip-flops at the pins, checked at sign-off
+   * - Bank read-modify-write
+     - +2.541 ns
+     - +1.935 ns
+     - 0.36 ns repair margin
+   * - Hit inputs, result outputs
+     - +2.674, +3.175 ns
+     - +2.068, +2.569 ns
+     - None
+   * - Register port (``clk_reg``)
+     - +10.092 ns
+     - +10.092 ns
+     - None
+   * - Clock crossings, resets
+     - +1.603, +6.571 ns
+     - +0.997, +5.965 ns
+     - None
+   * - Everything else
+     - +1.196 ns
+     - +0.590 ns, 4 under 0.7 ns
+     - 0.36 ns repair margin
+
+These are the 1.1 layout's figures. A new layout of the same RTL moves endpoint slack by about 0.25 ns,
+and sign-off reads the merge 0.25 to 0.6 ns slower than the flow's own estimates, so a layout that
+only keeps the merge as it was would fail. The grade's flow therefore differs from the block's:
+
+* Repairs aim at 0.36 ns of setup margin on ``clk_core`` and 0.60 ns on the peak list's registers.
+  ``constraints/func_150_flow.sdc`` adds 0.24 ns of setup uncertainty at those registers' clock pins
+  for the repairs only. Sign-off and the hand-off read ``constraints/func_150.sdc``.
+* The flow's estimates and extraction use max-RC wires. The grade's kit folder scales the updated kit's
+  wire capacitance by 1.12.
+* No region exceeds 60% utilization before the tree.
+* RTL changes are decided on routed slack at the slow corner with max RC. The merge is restructured
+  within its cycle (rank compares prepared a cycle ahead, for example) at the first placement if its
+  projected routed slack is under 0.2 ns.
+* A timing patch keeps every cycle that the specification and the held model fix: the 228-cycle issue
+  window, the cycles of the counter events, the hand-over window, the 8-cycle margin after the swap and
+  the port timing. It retimes within the existing stages. A stage that must be added is made up in the
+  same pipeline, and the bank drain is shown to end before the swap at cycle 256.
+
+The macro read path leaves 0.54 to 0.66 ns for wire and clock skew at 150 MHz: 6.447 ns less the
+derated clock to output of about 5.57 ns and the capture flip-flops' setup of 0.22 to 0.34 ns. On the
+1.1 layout the worst read of each macro leaves 0.54 to 0.57 ns (clock to output 5.557 to 5.583 ns,
+setup 0.319 to 0.328 ns) and uses under 1 ps of wire, and the late capture clock adds 0.25 to 0.41 ns.
+With nothing left for wire and skew the path closes at 6.01 to 6.13 ns, so any later grade is bound
+to about 163 to 166 MHz.
+
+Power is about 55 mW at the workload, static drop about 0.19% and grid current density about 25% of
+the limit, the 1.1 updated kit's sign-off figures (50.43 mW, 0.174%, 22.5%, run record Release 1.1)
+scaled by the clock. The grid is not changed.
