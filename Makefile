@@ -782,13 +782,15 @@ signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)
 	exit $$status
 
 # HAND-OFF
-# The three view sets in the order of hand-off, the update records of the ECO and of the metal revision
-# from the sign-off reports, and a manifest with each file's checksum, kit and commit.
+# The four view sets in the order of hand-off, the update records of the ECO and of the metal revision and
+# the record of the speed grade from the sign-off reports, and a manifest with each file's checksum, kit
+# and commit.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: views eco-views rev1-views
+handoff: views eco-views rev1-views grade150-views
 	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
 	    --rev1-views $(REV1_VIEWS) --rev1-def $(REV1)/final/$(TOP).def --rev1-report $(REV1_SIGNOFF_OUT)/report.json \
+	    --g150-views $(G150_VIEWS) --g150-def $(G150)/final/$(TOP).def --g150-report $(G150_SIGNOFF_OUT)/report.json \
 	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX)) \
 	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX)) \
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \

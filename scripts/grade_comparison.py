@@ -1,0 +1,232 @@
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+from handoff import digest, layout_counts, lef_areas
+
+SLOW, FAST = "slow_1p08V_125C", "fast_1p32V_m40C"
+CORNERS = ((SLOW, "slow"), (FAST, "fast"))
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+LEFS = ["build/kit_eco/lef/sg13g2_tech.lef", "build/kit_eco/lef/sg13g2_stdcell.lef",
+        f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def need(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"no file {path}")
+    return path
+
+
+# SIGN-OFF FIGURES
+# Any failing check but the record stops the table, because its figures would not be sign-off's. The record
+# check fails only for a run made without --record, which leaves every figure as signed off.
+def signoff_figures(folder, def_path):
+    path = need(os.path.join(folder, "report.json"))
+    try:
+        report = json.load(open(path))
+        figures = report["figures"]
+        checks = report["checks"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path}: cannot read its figures and checks ({error})")
+    layout = os.path.relpath(os.path.abspath(need(def_path)), ROOT)
+    if report.get("inputs", {}).get(layout) != digest(def_path):
+        raise Unreadable(f"{path} was not run on the present {layout}")
+    failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
+    if [name for name in failed if name != "record"]:
+        raise Unreadable(f"{path} gives {report.get('verdict')}, with failing checks {', '.join(failed)}")
+    return path, figures, report.get("verdict"), failed
+
+
+def figure(source, name):
+    path, figures = source[0], source[1]
+    value = figures.get(name)
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
+        raise Unreadable(f"{path} has no figure {name}")
+    return value
+
+
+# SETUP PATH GROUPS
+def report_paths(path):
+    groups = {}
+    paths = 0
+    group = endpoint = None
+    for number, line in enumerate(open(need(path)), 1):
+        if line.startswith("Startpoint:"):
+            paths += 1
+            group = endpoint = None
+        elif line.startswith("Endpoint:"):
+            endpoint = line.split()[1]
+        elif line.startswith("Path Group:"):
+            group = line.split(":", 1)[1].strip()
+        elif "slack (" in line:
+            found = re.fullmatch(r"\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*", line)
+            if not found or group is None or endpoint is None:
+                raise Unreadable(f"{path} line {number}: cannot read the slack of a path")
+            slack = float(found.group(1))
+            if (found.group(2) == "VIOLATED") != (slack < 0):
+                raise Unreadable(f"{path} line {number}: slack {slack} is marked {found.group(2)}")
+            groups.setdefault(group, []).append((slack, endpoint))
+            group = endpoint = None
+    if paths == 0 or paths != sum(len(listed) for listed in groups.values()):
+        raise Unreadable(f"{path}: {paths} paths begin but {sum(len(v) for v in groups.values())} end in a slack")
+    return groups
+
+
+# The report gives only the first few endpoints of each group, in order of slack. Their negative slacks
+# add up to the group's TNS only when a met path follows the violators, because otherwise the list may
+# have been cut short among them.
+def group_slacks(path):
+    result = {}
+    for group, listed in report_paths(path).items():
+        slacks = [slack for slack, _ in listed]
+        if slacks != sorted(slacks):
+            raise Unreadable(f"{path}: the paths of group {group} are not in order of slack")
+        if len({endpoint for _, endpoint in listed}) != len(listed):
+            raise Unreadable(f"{path}: group {group} lists an endpoint twice")
+        if slacks[-1] < 0:
+            raise Unreadable(f"{path}: every listed path of group {group} violates, so its TNS cannot be summed")
+        result[group] = (slacks[0], sum(slack for slack in slacks if slack < 0))
+    return result
+
+
+# CURRENT DENSITY
+def current_density(def_path, lefs, folder):
+    currents = [need(os.path.join(folder, "ir", f"{net}.current.csv")) for net in ("VDD", "VSS")]
+    command = [sys.executable, os.path.join(HERE, "check_current_density.py"), "--def", def_path,
+               "--lef", *lefs, "--current", *currents]
+    run = subprocess.run(command, capture_output=True, text=True)
+    lines = run.stdout.splitlines()
+    verdict = re.fullmatch(r"current density (PASS|FAIL): (\d+) over the limit, (\d+) errors, (\d+) rows checked.*",
+                           lines[-1] if lines else "")
+    if run.returncode not in (0, 1) or not verdict or int(verdict.group(3)) or not int(verdict.group(4)):
+        tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-6:])
+        raise Unreadable(f"the current-density check of {def_path} did not finish cleanly:\n{tail}")
+    try:
+        start = next(index for index, line in enumerate(lines) if line.startswith("net  layer"))
+    except StopIteration:
+        raise Unreadable(f"the current-density check of {def_path} printed no table")
+    worst = None
+    for line in lines[start + 1:-1]:
+        found = re.match(r"(VDD|VSS)\s+(\S+)\s+\d+\s+[\d.]+\s+[\d.]+ (?:um|cuts?)\s+[\d.]+\s+\S+\s+([\d.]+)%\s+\d+\s",
+                         line)
+        if not found:
+            raise Unreadable(f"the current-density check of {def_path}: cannot read '{line}'")
+        share = float(found.group(3))
+        if worst is None or share > worst[0]:
+            worst = (share, found.group(1), found.group(2))
+    if worst is None:
+        raise Unreadable(f"the current-density check of {def_path} gave no layer")
+    return worst
+
+
+# TABLE
+def main():
+    parser = argparse.ArgumentParser(description="Table of metal revision 1 against speed grade 150")
+    parser.add_argument("out", help="reStructuredText file to write")
+    parser.add_argument("--rev1-signoff", default="build/signoff/rev1")
+    parser.add_argument("--g150-signoff", default="build/signoff/g150")
+    parser.add_argument("--rev1-def", default="build/dundee_pur_rev1/final/dundee_pur.def")
+    parser.add_argument("--g150-def", default="build/dundee_pur_150/final/dundee_pur.def")
+    parser.add_argument("--lef", nargs="+", default=LEFS, help="technology, cell and SRAM LEFs of the updated kit")
+    args = parser.parse_args()
+
+    try:
+        parts = []
+        for folder, def_path in ((args.rev1_signoff, args.rev1_def), (args.g150_signoff, args.g150_def)):
+            if not os.path.isdir(folder):
+                raise Unreadable(f"no sign-off folder {folder}")
+            source = signoff_figures(folder, def_path)
+            slacks = {corner: group_slacks(os.path.join(folder, "timing", "func", corner, "setup.rpt"))
+                      for corner, _ in CORNERS}
+            hold_area, banned = layout_counts(def_path, lef_areas([need(path) for path in args.lef]))
+            density = current_density(def_path, args.lef, folder)
+            parts.append((source, slacks, hold_area, banned, density))
+    except (Unreadable, OSError) as error:
+        sys.exit(f"grade_comparison: {error}")
+
+    groups = list(parts[0][1][SLOW])
+    for source, slacks, *_ in parts:
+        for corner, _ in CORNERS:
+            if set(slacks[corner]) != set(groups):
+                sys.exit(f"grade_comparison: the path groups differ between the setup reports "
+                         f"({', '.join(groups)} against {', '.join(slacks[corner])})")
+
+    try:
+        rows = []
+        for corner, word in CORNERS:
+            for group in groups:
+                cells = [f"{slacks[corner][group][0]:+.3f} / {slacks[corner][group][1]:.3f} ns"
+                         for _, slacks, *_ in parts]
+                rows.append((f"Setup WNS / TNS, {group}, {word} corner", *cells,
+                             f"``timing/func/{corner}/setup.rpt``"))
+        for corner, word in CORNERS:
+            cells = [" / ".join(f"{figure(source, f'hold_slack_{mode}_{corner}_ns'):+.3f}"
+                                for mode in ("func", "shift")) + " ns" for source, *_ in parts]
+            rows.append((f"Hold WNS func / shift, {word} corner", *cells, "``report.json``"))
+
+        def pair(label, name, form, origin="``report.json``"):
+            rows.append((label, *(form.format(figure(source, name)) for source, *_ in parts), origin))
+
+        rows.append(("Hold-buffer area", *(f"{part[2]:,.1f} um2" for part in parts), "final DEF, cell LEF"))
+        rows.append(("Banned instances", *(f"{part[3]:,}" for part in parts), "final DEF"))
+        pair("Logic cells, buffers and ties aside", "logic_cells", "{:,}")
+        pair("Placed cells", "placed_cells", "{:,}")
+        pair("Standard-cell area", "cell_area_um2", "{:,.0f} um2")
+        pair("Utilization, macros included", "utilisation_pct", "{:.2f}%")
+        pair("Wire length", "wire_length_um", "{:,.0f} um")
+        pair("clk_core insertion delay, mean arrival, func, slow corner",
+             f"clock_arrival_clk_core_func_{SLOW}_ns", "{:.3f} ns")
+        pair("Clock skew, widest spread of register clock arrivals", "clock_skew_ns", "{:.3f} ns")
+        pair("Power at the workload, typical corner", "power_mw", "{:.2f} mW")
+        pair("Static IR drop, worst rail", "ir_drop_pct", "{:.3f}%")
+        rows.append(("Worst grid current density, share of the limit",
+                     *(f"{part[4][0]:.1f}% ({part[4][1]} {part[4][2]})" for part in parts),
+                     "``check_current_density.py``"))
+        pair("clk_core period", "period_clk_core_ns", "{:.4f} ns")
+        pair("clk_reg period", "period_clk_reg_ns", "{:.1f} ns")
+        pair("Setup slack, worst of every mode and corner", "setup_slack_ns", "{:+.3f} ns")
+
+        grade = parts[1][0]
+        period = figure(grade, "period_clk_core_ns")
+        zero = period - figure(grade, f"setup_slack_func_{SLOW}_ns")
+    except Unreadable as error:
+        sys.exit(f"grade_comparison: {error}")
+
+    folders = ", ".join((args.rev1_signoff, args.g150_signoff, os.path.dirname(args.rev1_def),
+                         os.path.dirname(args.g150_def)))
+    lines = [f"Metal revision 1 (137.5 MHz) against speed grade 150, generated by scripts/grade_comparison.py "
+             f"from {folders}.", "", ".. list-table::", "   :header-rows: 1", ""]
+    header = ("Figure", "Metal revision 1", "Speed grade 150", "From")
+    for row in (header, *rows):
+        lines += [("   * - " if index == 0 else "     - ") + cell for index, cell in enumerate(row)]
+    met = all(slacks[corner][group][0] >= 0 for _, slacks, *_ in parts for corner, _ in CORNERS for group in groups)
+    lines += ["", "TNS is summed over the endpoints that each group's report lists in order of slack. "
+              + ("Every group's worst listed endpoint meets its check, so no endpoint violates and TNS is 0."
+                 if met else "In every group a met path follows the violating ones, so the list holds them all."), ""]
+    closing = (f"At the slow corner the grade's worst setup path would reach 0 ns at a clk_core period of "
+               f"{zero:.4f} ns ({1000 / zero:.1f} MHz), the period of {period:.4f} ns less its setup WNS.")
+    lines.append(closing)
+    for (path, _, verdict, failed), name in zip((part[0] for part in parts), ("metal revision 1", "speed grade 150")):
+        if failed:
+            lines += ["", f"The sign-off report of {name} ({path}) gives {verdict}, from its record check alone."]
+    try:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        sys.exit(f"grade_comparison: {error}")
+    print(closing)
+    print(f"grade_comparison: {len(rows)} rows in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
