@@ -99,7 +99,7 @@ $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
 
 $(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/routing_layers.tcl \
-    flow/spares.tcl flow/place.tcl flow/shift_report.tcl constraints/shift.sdc
+    flow/spares.tcl flow/spare_reach.tcl flow/place.tcl flow/shift_report.tcl constraints/shift.sdc
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
 	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)

@@ -26,6 +26,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.36
 join_regions
 detailed_placement
+source [file dirname [info script]]/spare_reach.tcl
+if {$added_groups} {
+    join_regions
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 

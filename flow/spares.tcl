@@ -131,9 +131,7 @@ proc spare_net {group role} {
     return [odb::dbNet_create [ord::get_db_block] [format "spare_%02d_%s" $group $role]]
 }
 
-set group 0
-foreach centre $centres {
-    lassign $centre x y
+proc spare_group {group x y} {
     set high [spare_net $group high]
     set low [spare_net $group low]
     set flop_high [spare_net $group flop_high]
@@ -171,5 +169,11 @@ foreach centre $centres {
             [$iterm getInst] setDoNotTouch 1
         }
     }
+}
+
+set group 0
+foreach centre $centres {
+    lassign $centre x y
+    spare_group $group $x $y
     incr group
 }

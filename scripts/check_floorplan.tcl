@@ -454,6 +454,65 @@ if {$spare_cells && !$loose_spares} {
     pass "$spare_cells spare cells, $spare_flops of them flip-flops: [dict size $used_spares] used as listed,\
         the rest tied off, out of the chains and the clock tree"
 }
+# SPARE GROUPS
+# The spare gates are 1% to 2% of the logic cells (buffers, ties and physical cells aside), and every
+# register lies within about 100 um of a group's centre.
+set spare_share_limits {0.01 0.02}
+set spare_reach_limit 105.0
+set logic_cells 0
+set group_sums {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {[regexp {^spare_(\d+)_} $name -> group]} {
+        if {![string match spare_*_tie_* $name]} {
+            lassign [expr {[dict exists $group_sums $group] ? [dict get $group_sums $group] : {0 0 0}}] sx sy count
+            dict set group_sums $group [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+        }
+        continue
+    }
+    if {[[$inst getMaster] isBlock]
+            || [regexp {^sg13g2_(fill|decap|antenna|tie|buf|clkbuf|dlygate)} $master]} continue
+    incr logic_cells
+}
+if {!$logic_cells || ![dict size $group_sums]} {
+    fail "found $logic_cells logic cells and [dict size $group_sums] spare groups"
+} else {
+    set share [expr {double($spare_cells) / $logic_cells}]
+    lassign $spare_share_limits low high
+    set line "$spare_cells spare cells in [dict size $group_sums] groups, [format %.2f [expr {100 * $share}]]% of $logic_cells logic cells"
+    if {$share < $low || $share > $high} {
+        fail "$line, not within [expr {100 * $low}]% to [expr {100 * $high}]%"
+    } else {
+        pass $line
+    }
+    set centres [lmap {group sums} $group_sums {
+        lassign $sums sx sy count
+        list [expr {$sx / double($count)}] [expr {$sy / double($count)}]
+    }]
+    set farthest 0.0
+    set farthest_name ""
+    foreach inst [dict keys $scan_flops] {
+        lassign [$inst getLocation] x y
+        set least inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set least [expr {min($least, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$least > $farthest} {
+            set farthest $least
+            set farthest_name [$inst getName]
+        }
+    }
+    set farthest [expr {$farthest / $dbu}]
+    if {$farthest > $spare_reach_limit} {
+        fail "register $farthest_name lies [format %.1f $farthest] um from the nearest spare group, over $spare_reach_limit um"
+    } else {
+        pass "every register within [format %.1f $farthest] um of a spare group ($farthest_name the farthest)"
+    }
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$block findNet "scan_in\[$chain\]"]
