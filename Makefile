@@ -538,13 +538,15 @@ spare-decap-map: $(FINAL)/$(TOP).def
 	python3 scripts/spare_decap_map.py $< $(BUILD)/spares_decap.png $(LEFS)
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, of the frozen design and of the metal revision's patched copy on the derived
-# kit, then the flow through placement with its own checks, the early sign-off of the placed design and
-# the equivalence of its netlist with the RTL.
+# Sign-off's source checks, of the frozen design, of the metal revision's patched copy on the derived kit
+# and of the speed grade's copy at its clock, then the flow through placement with its own checks, the
+# early sign-off of the placed design and the equivalence of its netlist with the RTL.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) kit rc-corners rev1-source
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
+	$(MAKE) grade150-source
+	$(SIGNOFF) run signoff/$(TOP)_150.toml --only lock,design,bench -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -695,8 +697,16 @@ rev1-new-paths: $(foreach c,slow fast,$(REV1_VIEWS)/$(TOP)_$(c).lib)
 rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
 
-grade150-check-targets: grade150-cts
-	$(MAKE) --no-print-directory check-targets $(G150_VARS) SDC=$(G150_SDC)
+# The grade keeps the outline that the block's RTL freeze fixed, so the utilization at freeze is read from
+# the block's own floorplan, with the installed kit's cell LEF, which also defines every cell of the grade.
+grade150-check-targets: grade150-cts $(RESULTS)/1_floorplan.odb
+	@status=0; \
+	FREEZE_DEF=$(RESULTS)/1_floorplan.def DEF=$(G150)/layout/7_place.def LEFS="$(LEFS)" \
+	    $(OPENROAD) scripts/check_utilization.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(G150_VARS) || status=1; \
+	CLOCK_DB=$(G150)/layout/8_cts.odb PLATFORM_DIR=$(abspath $(G150_KIT)) SLOW_LIBS="$(ECO_SLOW_LIBS)" SDC=$(G150_SDC) \
+	    RESULTS=$(G150)/layout REPORTS=$(G150)/reports $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
+	exit $$status
 
 grade150-scan-sim grade150-xprop-sim grade150-antenna-strict: grade150-%: grade150-layout
 	$(MAKE) --no-print-directory $* $(G150_VARS)
@@ -809,6 +819,12 @@ decap-capacitance:
 spare-table: $(FINAL)/$(TOP).def $(REV1)/final/$(TOP).def
 	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst $(REV1_USED_SPARES) \
 	    $(REV1)/reports/marks_cleared.csv
+
+# The table of the speed grade's run record, the 137.5 MHz revision against the grade, generated from both
+# sign-off runs and layouts, and committed.
+.PHONY: grade150-table
+grade150-table:
+	python3 scripts/grade_comparison.py runs/speed_grade_150_table.rst
 
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table

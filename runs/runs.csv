@@ -83,3 +83,7 @@ xdrc_rev1,824cc3b,drc,,,,,0,,extra rules and density on the revision's GDS; 0 ma
 release_base_1_2,5b5d92d,sign-off,0.86,,0.074,,0,769454,release 1.2 from a fresh clone; SIGNOFF PASS --release; 30 checks; DEF byte-equal to release 1.1
 release_eco_1_2,5b5d92d,sign-off,0.77,,0.069,,0,791842,release 1.2 from a fresh clone; SIGNOFF PASS --release; 31 checks; DEF byte-equal to release 1.1
 release_rev1_1_2,5b5d92d,sign-off,0.769,,0.069,,0,791842,release 1.2 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; 0 cells changed; 63 nets routed again; every project check of the revision passed
+g150_signoff_1,7557bc6,sign-off,0.522,,0.083,,0,803315,speed grade 150 first layout; every check but record passed; the floorplan check then failed it on spare reach (a register 165.9 um from a group)
+g150_place_2,eaf7468,placement,0.53,0.00,,,,765564,speed grade 150; 3 spare groups added after the repairs; regions at most 59.4%; merge +1.140 and matcher +0.680 ns placed with the sign-off SDC
+g150_route_2,eaf7468,route,0.393,0.000,0.073,2,0,802077,speed grade 150; the flow's own final timing with its peak-list margin; 839 hold buffers
+g150_signoff_2,eaf7468,sign-off,0.430,,0.072,,0,802077,speed grade 150; SIGNOFF PASS with --record; 30 checks; vertex input worst; 56.55 mW; drop 0.177%

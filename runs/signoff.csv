@@ -14,6 +14,21 @@ dundee_pur,setup_slack_ns,0.859529
 dundee_pur,synth_cells,37028
 dundee_pur,timed_endpoints,33380
 dundee_pur,wire_length_um,2.50796e+06
+dundee_pur_150,bench_crossing_cycles,256
+dundee_pur_150,bench_latency_cycles,560
+dundee_pur_150,cell_area_um2,802077
+dundee_pur_150,core_area_um2,2.79503e+06
+dundee_pur_150,die_area_um2,2.94e+06
+dundee_pur_150,excepted_endpoints,8798
+dundee_pur_150,exceptions,12
+dundee_pur_150,hold_slack_ns,0.072443
+dundee_pur_150,max_delays_ns,46.6667
+dundee_pur_150,period_ns,6.6667
+dundee_pur_150,power_mw,56.552
+dundee_pur_150,setup_slack_ns,0.429925
+dundee_pur_150,synth_cells,37794
+dundee_pur_150,timed_endpoints,33392
+dundee_pur_150,wire_length_um,2.56587e+06
 dundee_pur_eco,bench_crossing_cycles,256
 dundee_pur_eco,bench_latency_cycles,560
 dundee_pur_eco,cell_area_um2,791842
