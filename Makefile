@@ -294,7 +294,8 @@ G150_FLOW_SDC := constraints/func_150_flow.sdc
 G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
-.PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds
+.PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds \
+    grade150-image
 
 $(STAMPS)/g150_source.sum: $(REV1_COPIED) $(REV1_PATCHES) $(G150_PATCHES) scripts/grade_design.py $(G150_SDC)
 $(G150)/design.json: $(STAMPS)/g150_source.sum
@@ -324,7 +325,7 @@ $(G150)/released_pins.def: $(ECO)/final/$(TOP).def
 	cp $< $@
 endif
 
-grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds: grade150-%: \
+grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds grade150-image: grade150-%: \
     $(G150)/design.json $(G150_KIT)/setRC.tcl $(G150)/released_pins.def
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
