@@ -22,9 +22,45 @@ macros (dark), from `make spare-decap-map` at `da01a2d`.*
 *Metal revision 1: the 63 nets that it routes, coloured by layer, over the 8 spare groups that it
 uses (used cells red), from `make rev1-change-map` at `5b5d92d`.*
 
+![Speed grade 150](doc/grade150_layout.png)
+
+*Speed grade 150, laid out anew at 150 MHz on the updated kit with the 137.5 MHz part's outline and
+pins, from `make grade150-image` at `eaf7468`.*
+
 ## Status
 
-**Version 1.2 is released from commit `5b5d92d`.** It adds metal revision 1, a metal-only change on
+**Speed grade 150 is signed off in a development run; its release, 1.3, is open.** The grade is a
+second part of the block with `clk_core` at 150 MHz (6.6667 ns), one crossing every 256 cycles, the
+function of metal revision 1 (`REVISION` reads 1) and the 137.5 MHz part's outline, pins and grid, laid
+out anew on all layers on the updated kit. `make grade150-gds` runs the block's own stages in
+`build/dundee_pur_150` on the revision's RTL copy, a max-RC kit folder and `constraints/func_150_flow.sdc`,
+which keeps 0.60 ns in hand on the peak list's registers for the repairs. No RTL change was needed.
+At `eaf7468`, `signoff run signoff/dundee_pur_150.toml --record` gave `SIGNOFF PASS` (30 checks, the
+frozen ports, pins, pin order and outline of the 1.1 updated-kit layout included) and every project
+check of the grade passed (run record Speed grade 150). The 1.3 release run, from a fresh clone with
+all four configurations, `signoff run --release` for each and `make handoff`, has not been made, so
+version 1.2 below is the released one. The grade's changes left both 1.1 layouts and the ECO's final
+DEF byte-equal to release 1.2's in the development build; the revision's DEF was not rebuilt there.
+
+| Speed grade 150 target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns | +0.430 ns (vertex input `vtx_t0[7]`) | grade sign-off slack, `eaf7468` |
+| Setup in `shift` | 0 ns | +18.61 ns | grade sign-off slack, `eaf7468` |
+| Hold at slow and fast corners | 0 ns | +0.173 ns slow, +0.072 ns fast | grade sign-off slack, `eaf7468` |
+| Peak-list merge, macro read (review S1, S3) | 0 ns | +1.186 ns, +0.824 ns (0.539 to 0.565 ns for wire and skew) | `scripts/grade_budget.tcl` on the grade, `eaf7468` |
+| Throughput, latency | 256 cycles, 640 cycles | 256, 560 | grade sign-off bench, `eaf7468` |
+| Outline, pins, pin order | the 137.5 MHz part's | unchanged | grade sign-off frozen, `eaf7468` |
+| Banned cells | 0 | 0 in synthesis, placement and the final layout | `make grade150-banned-cells`, `eaf7468` |
+| Region utilization before the tree | 60% | 59.4% at most (centre) | `make grade150-check-targets`, `eaf7468` |
+| Spare cells | 1% to 2%, every register within about 100 um | 712 gates (1.95%) in 89 groups, every register within 101.6 um | `make grade150-check-targets`, `eaf7468` |
+| Static IR drop, current density | 3% (1% for the block), the kit's limits | 0.177%, 22.7% of the limit | grade sign-off ir, `make current-density`, `eaf7468` |
+| Power at the workload | recorded | 56.55 mW | grade sign-off power, `eaf7468` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | grade sign-off; `make grade150-antenna-strict`, `eaf7468` |
+| Scan through eight chains, revision's flip-flops in them | pass | 13,332 bits intact | `make grade150-scan-sim`, `eaf7468` |
+| Timing models against flat timing | within 10 ps and 5 ps | 0.2 ps at most | `make check-models`, `eaf7468` |
+| Hand-off SDC against the project's constraints | equal | every endpoint's slack equal, both modes | `make grade150-handoff-sdc`, `eaf7468` |
+
+**Version 1.2 is the latest release, from commit `5b5d92d`.** It adds metal revision 1, a metal-only change on
 the spare cells of the 1.1 updated-kit layout: the list-full flag `STATUS[3]` and the read-only
 `REVISION` register at 0x03, which reads 1 (0 in release 1.1). The revision's RTL, bench and model
 changes are patches in `eco/rev1` that make applies to a copy, `flow/rev1.tcl` rewires 25 spare cells
@@ -96,7 +132,7 @@ baseline; the derived kit, the ECO and its sign-off; metal revision 1 on the spa
 patched RTL, bench and model, its change script, mask change list and sign-off; the hand-off views of
 all three with their manifest and update records (`make handoff`).
 
-Open: nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
+Open: the release run of version 1.3 with speed grade 150. Nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
 obligation (integration notes, section Metal fill and density). What the sign-off did not check is
 listed in the integration notes, section Not checked.
 
@@ -112,7 +148,11 @@ placed after routing could not be shown on this block (run record Decap placed a
 routing), so inserting the decap before routing avoids no marker that was seen here. Metal revision
 1's two flip-flops stay out of the scan chains, so scan does not test them or the logic that only they
 observe, and its models' minimum `clk_core` insertion delay is 0.16 ns lower than release 1.1's
-(integration notes, section Clocks).
+(integration notes, section Clocks). The hand-off SDC of releases 1.0 to 1.2 named other reference
+pins than sign-off did, which moved the slack of up to 515 port paths by up to 58 ps; the copies are
+now written as sign-off reads them (integration notes, section Speed grade 150). In speed grade 150
+the flow's wires take max RC at both corners, so its fast-corner hold repair sees slower wires than
+sign-off does, and its worst path carries two hold delay cells on a vertex input.
 
 ## Layout of the repository
 
@@ -123,10 +163,10 @@ observe, and its models' minimum `clk_core` insertion delay is 0.16 ns lower tha
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
 | `eco/` | the patches of metal revision 1 (RTL, model, bench, bound flag check), applied to a copy by `make rev1-source` |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`; speed grade 150's `func_150.sdc` and the flow's `func_150_flow.sdc` |
 | `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS), the kit update, the ECO, metal revision 1's change, the hand-off views |
 | `scripts/` | project checks beside sign-off |
-| `signoff/` | sign-off configurations of the baseline, the ECO and metal revision 1 and of their extra DRC runs, shared settings, limits and supply feed points |
+| `signoff/` | sign-off configurations of the baseline, the ECO, metal revision 1 and speed grade 150 and of their extra DRC runs, shared settings, modes, limits and supply feed points |
 | `tools/` | tool commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
 | `tests/` | scan-shift and four-state testbenches, the generated cases, fault generators |
 | `runs/` | run table and run records |
@@ -138,17 +178,18 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), then those of
-metal revision 1 on its patched copy (lock, design, bench, mutants), then synthesis and the flow
+metal revision 1 on its patched copy (lock, design, bench, mutants) and of speed grade 150 on its
+copy (lock, design, bench), then synthesis and the flow
 through placement, the floorplan and scan check, the early sign-off of the placed design in both
 modes, and the equivalence of the placed netlist with the RTL. It takes about 6 minutes on 8 threads.
 
-`make signoff` rebuilds the baseline, the ECO and metal revision 1 to GDS, runs the whole sign-off of
-each into `build/signoff/full`, `build/signoff/eco` and `build/signoff/rev1`, and then the project's own
-checks (`make check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim
+`make signoff` rebuilds the baseline, the ECO, metal revision 1 and speed grade 150 to GDS, runs the
+whole sign-off of each into `build/signoff/full`, `build/signoff/eco`, `build/signoff/rev1` and
+`build/signoff/g150`, and then the project's own checks, the grade's among them (`make check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim
 check-models scan-enable-timing current-density` and the revision's `rev1-check-floorplan rev1-scan-sim
 rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-eco-check equivalence-rev1 rev1-new-paths
 rev1-antenna-strict mask-changes`). From an empty build folder it took 78 minutes on 8 threads in the 1.2
-release run.
+release run, before the grade joined it.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
@@ -166,16 +207,24 @@ the change on the ECO's routed database and writes the revision's GDS and refere
 `make rev1-views` its views, `make mask-changes` the mask change list, and `make rev1-change-map` the
 picture above. `make spare-table` marks each group's cells as used by the revision or left.
 
+`make grade150-source` writes speed grade 150's copy and design file under `build/dundee_pur_150`, and
+`make grade150-gds` lays the grade out and writes its GDS; `make grade150-views`, `grade150-image` and
+`grade150-table` write its views, the picture above and the run record's table. The grade's checks are
+`make grade150-check-targets grade150-scan-sim grade150-xprop-sim grade150-counter-sim grade150-flag-sim
+grade150-antenna-strict grade150-banned-cells equivalence-grade150 grade150-handoff-sdc`, and
+`check-models`, `scan-enable-timing` and `current-density` include the grade. Any timing patch of the
+grade would go into `grade150/` and apply on top of the revision's; none was needed.
+
 `make views` writes the hand-off views of the routed block into `build/dundee_pur/views` (GDS,
 netlist, both SDC files, LEF, and a Liberty model and SPEF for each of the slow, typical and fast
 corners) and checks that every model holds every pin of the LEF; `make check-models` compares each
 model's output arrivals and input setup and hold arcs with the flat routed block. `make handoff`
-collects the baseline's, the ECO's and the revision's views in `build/handoff` with a manifest and the
-update records.
+collects the baseline's, the ECO's, the revision's and the grade's views in `build/handoff` with a
+manifest, the update records and the grade's record.
 The integration notes tell the chip team how to place, power, time and test the block.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the
 open tools OpenROAD, OpenSTA, Yosys, Verilator and KLayout, and the tools listed in `tools/README.rst`. Only a
 `SIGNOFF PASS` of `signoff run signoff/dundee_pur.toml` (baseline), of
-`signoff run signoff/dundee_pur_eco.toml` (ECO) and of `signoff run signoff/dundee_pur_rev1.toml`
-(metal revision 1) counts as signed off.
+`signoff run signoff/dundee_pur_eco.toml` (ECO), of `signoff run signoff/dundee_pur_rev1.toml`
+(metal revision 1) and of `signoff run signoff/dundee_pur_150.toml` (speed grade 150) counts as signed off.
