@@ -97,6 +97,17 @@ next grade first. The macro read path comes next: it keeps +0.82 ns here, with 0
 wire and skew, and the design plan puts its ceiling at about 163 to 166 MHz. Internal paths keep at
 least +0.89 ns (the register block's clock crossing into ``u_regs.count[128]``).
 
+The released parts
+------------------
+
+The grade changed four scripts that the released layouts share: ``flow/load.tcl`` pads the drive-1
+buffer and inverter only where the kit has them, ``flow/floorplan.tcl`` copies the pins when a pin DEF
+is given, ``flow/spares.tcl`` builds each group in a procedure that ``flow/spare_reach.tcl`` calls
+again, and ``flow/place.tcl`` runs that step, which adds nothing on the baseline. Rebuilt with them in
+the development build, the baseline's placed and routed DEFs, the ECO's final DEF and the revision's
+final DEF are byte-equal to release 1.2's. The sign-off files of the three now take their modes from
+``signoff/dundee_pur.modes.toml``, with the same constraints as before.
+
 Checks on the grade
 -------------------
 

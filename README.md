@@ -39,8 +39,9 @@ At `eaf7468`, `signoff run signoff/dundee_pur_150.toml --record` gave `SIGNOFF P
 frozen ports, pins, pin order and outline of the 1.1 updated-kit layout included) and every project
 check of the grade passed (run record Speed grade 150). The 1.3 release run, from a fresh clone with
 all four configurations, `signoff run --release` for each and `make handoff`, has not been made, so
-version 1.2 below is the released one. The grade's changes left both 1.1 layouts and the ECO's final
-DEF byte-equal to release 1.2's in the development build; the revision's DEF was not rebuilt there.
+version 1.2 below is the released one. Rebuilt with the grade's changes to the shared scripts in the
+development build, the 1.1 baseline's placed and routed DEFs, the ECO's final DEF and the revision's
+final DEF are byte-equal to release 1.2's.
 
 | Speed grade 150 target | Limit | Measured | Run, commit |
 |---|---|---|---|
