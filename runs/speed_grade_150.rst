@@ -143,7 +143,10 @@ Each project check ran on the final grade at ``eaf7468`` and passed:
    * - ``make grade150-handoff-sdc``
      - every endpoint's slack equal with the hand-off SDC in both modes
    * - Extra rules and density (``signoff/dundee_pur_150_xdrc.toml``)
-     - XDRC_RESULT
+     - run once with ``--only drc`` on the grade's GDS of the 1.3 release run (``fc1f91a``), 3,042 s:
+       0 markers of the main and extra rules; the same 11 minimum-density rules broken as in release
+       1.1 (M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c, TM2.c), no maximum broken; Activ 35.82%,
+       Metal1 32.67%, Metal2 14.96%, Metal3 17.54%, Metal4 16.27%, Metal5 8.93%, left to the chip's fill
 
 The new checks were each seen to fail once. The floorplan check failed the grade's first layout (a
 register 165.9 um from a group) and a copy of the grade's placement with 60 groups renamed (0.63%).
