@@ -87,3 +87,7 @@ g150_signoff_1,7557bc6,sign-off,0.522,,0.083,,0,803315,speed grade 150 first lay
 g150_place_2,eaf7468,placement,0.53,0.00,,,,765564,speed grade 150; 3 spare groups added after the repairs; regions at most 59.4%; merge +1.140 and matcher +0.680 ns placed with the sign-off SDC
 g150_route_2,eaf7468,route,0.393,0.000,0.073,2,0,802077,speed grade 150; the flow's own final timing with its peak-list margin; 839 hold buffers
 g150_signoff_2,eaf7468,sign-off,0.430,,0.072,,0,802077,speed grade 150; SIGNOFF PASS with --record; 30 checks; vertex input worst; 56.55 mW; drop 0.177%
+release_base_1_3,fc1f91a,sign-off,0.86,,0.074,,0,769454,release 1.3 from a fresh clone; SIGNOFF PASS --release; 30 checks; DEF byte-equal to a rebuild of release 1.2's commit
+release_eco_1_3,fc1f91a,sign-off,0.77,,0.069,,0,791842,release 1.3 from a fresh clone; SIGNOFF PASS --release; 31 checks; DEF byte-equal to a rebuild of release 1.2's commit
+release_rev1_1_3,fc1f91a,sign-off,0.769,,0.069,,0,791842,release 1.3 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; DEF byte-equal to a rebuild of release 1.2's commit
+release_150_1_3,fc1f91a,sign-off,0.430,,0.072,,0,802077,release 1.3 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; figures equal to the development run at eaf7468

@@ -29,39 +29,40 @@ pins, from `make grade150-image` at `eaf7468`.*
 
 ## Status
 
-**Speed grade 150 is signed off in a development run; its release, 1.3, is open.** The grade is a
-second part of the block with `clk_core` at 150 MHz (6.6667 ns), one crossing every 256 cycles, the
-function of metal revision 1 (`REVISION` reads 1) and the 137.5 MHz part's outline, pins and grid, laid
-out anew on all layers on the updated kit. `make grade150-gds` runs the block's own stages in
+**Version 1.3 is the latest release, from commit `fc1f91a`.** It adds speed grade 150, a second part
+of the block with `clk_core` at 150 MHz (6.6667 ns), one crossing every 256 cycles, the function of
+metal revision 1 (`REVISION` reads 1) and the 137.5 MHz part's outline, pins and grid, laid out anew on
+all layers on the updated kit. `make grade150-gds` runs the block's own stages in
 `build/dundee_pur_150` on the revision's RTL copy, a max-RC kit folder and `constraints/func_150_flow.sdc`,
-which keeps 0.60 ns in hand on the peak list's registers for the repairs. No RTL change was needed.
-At `eaf7468`, `signoff run signoff/dundee_pur_150.toml --record` gave `SIGNOFF PASS` (30 checks, the
-frozen ports, pins, pin order and outline of the 1.1 updated-kit layout included) and every project
-check of the grade passed (run record Speed grade 150). The 1.3 release run, from a fresh clone with
-all four configurations, `signoff run --release` for each and `make handoff`, has not been made, so
-version 1.2 below is the released one. Rebuilt with the grade's changes to the shared scripts in the
-development build, the 1.1 baseline's placed and routed DEFs, the ECO's final DEF and the revision's
-final DEF are byte-equal to release 1.2's.
+which keeps 0.60 ns in hand on the peak list's registers for the repairs. No RTL change was
+needed. The release run built `fc1f91a` from a fresh clone with an empty build folder: `make signoff`
+rebuilt all four configurations, gave `SIGNOFF PASS` for each and passed every project check, the
+grade's included; `signoff run --release` gave `SIGNOFF PASS` for `signoff/dundee_pur.toml`,
+`signoff/dundee_pur_eco.toml`, `signoff/dundee_pur_rev1.toml` and `signoff/dundee_pur_150.toml` with
+nothing open; and `make handoff` wrote the four view sets (run record Release 1.3). The 1.1 layouts and
+the revision's, rebuilt in that run, are byte-equal to a rebuild of release 1.2's commit `5b5d92d` on the
+same machine. The grade's figures below are those of the release run, equal to the development run's
+at `eaf7468` (run record Speed grade 150).
 
 | Speed grade 150 target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns | +0.430 ns (vertex input `vtx_t0[7]`) | grade sign-off slack, `eaf7468` |
-| Setup in `shift` | 0 ns | +18.61 ns | grade sign-off slack, `eaf7468` |
-| Hold at slow and fast corners | 0 ns | +0.173 ns slow, +0.072 ns fast | grade sign-off slack, `eaf7468` |
+| Setup at slow corner, `func`, 5% OCV, 220 ps uncertainty | 0 ns | +0.430 ns (vertex input `vtx_t0[7]`) | grade release sign-off slack, `fc1f91a` |
+| Setup in `shift` | 0 ns | +18.61 ns | grade release sign-off slack, `fc1f91a` |
+| Hold at slow and fast corners | 0 ns | +0.173 ns slow, +0.072 ns fast | grade release sign-off slack, `fc1f91a` |
 | Peak-list merge, macro read (review S1, S3) | 0 ns | +1.186 ns, +0.824 ns (0.539 to 0.565 ns for wire and skew) | `scripts/grade_budget.tcl` on the grade, `eaf7468` |
-| Throughput, latency | 256 cycles, 640 cycles | 256, 560 | grade sign-off bench, `eaf7468` |
-| Outline, pins, pin order | the 137.5 MHz part's | unchanged | grade sign-off frozen, `eaf7468` |
-| Banned cells | 0 | 0 in synthesis, placement and the final layout | `make grade150-banned-cells`, `eaf7468` |
-| Region utilization before the tree | 60% | 59.4% at most (centre) | `make grade150-check-targets`, `eaf7468` |
-| Spare cells | 1% to 2%, every register within about 100 um | 712 gates (1.95%) in 89 groups, every register within 101.6 um | `make grade150-check-targets`, `eaf7468` |
-| Static IR drop, current density | 3% (1% for the block), the kit's limits | 0.177%, 22.7% of the limit | grade sign-off ir, `make current-density`, `eaf7468` |
-| Power at the workload | recorded | 56.55 mW | grade sign-off power, `eaf7468` |
-| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | grade sign-off; `make grade150-antenna-strict`, `eaf7468` |
-| Scan through eight chains, revision's flip-flops in them | pass | 13,332 bits intact | `make grade150-scan-sim`, `eaf7468` |
-| Timing models against flat timing | within 10 ps and 5 ps | 0.2 ps at most | `make check-models`, `eaf7468` |
-| Hand-off SDC against the project's constraints | equal | every endpoint's slack equal, both modes | `make grade150-handoff-sdc`, `eaf7468` |
+| Throughput, latency | 256 cycles, 640 cycles | 256, 560 | grade release sign-off bench, `fc1f91a` |
+| Outline, pins, pin order | the 137.5 MHz part's | unchanged | grade release sign-off frozen, `fc1f91a` |
+| Banned cells | 0 | 0 in synthesis, placement and the final layout | `make grade150-banned-cells`, release run, `fc1f91a` |
+| Region utilization before the tree | 60% | 59.4% at most (centre) | `make grade150-check-targets`, release run, `fc1f91a` |
+| Spare cells | 1% to 2%, every register within about 100 um | 712 gates (1.95%) in 89 groups, every register within 101.6 um | `make grade150-check-targets`, release run, `fc1f91a` |
+| Static IR drop, current density | 3% (1% for the block), the kit's limits | 0.177%, 22.7% of the limit | grade release sign-off ir, `make current-density`, `fc1f91a` |
+| Power at the workload | recorded | 56.55 mW | grade release sign-off power, `fc1f91a` |
+| DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck | grade release sign-off; `make grade150-antenna-strict`, `fc1f91a` |
+| Scan through eight chains, revision's flip-flops in them | pass | 13,332 bits intact | `make grade150-scan-sim`, release run, `fc1f91a` |
+| Timing models against flat timing | within 10 ps and 5 ps | 0.2 ps at most | `make check-models`, release run, `fc1f91a` |
+| Hand-off SDC against the project's constraints | equal | every endpoint's slack equal, both modes | `make grade150-handoff-sdc`, release run, `fc1f91a` |
 
-**Version 1.2 is the latest release, from commit `5b5d92d`.** It adds metal revision 1, a metal-only change on
+Version 1.2 was released from commit `5b5d92d`. It adds metal revision 1, a metal-only change on
 the spare cells of the 1.1 updated-kit layout: the list-full flag `STATUS[3]` and the read-only
 `REVISION` register at 0x03, which reads 1 (0 in release 1.1). The revision's RTL, bench and model
 changes are patches in `eco/rev1` that make applies to a copy, `flow/rev1.tcl` rewires 25 spare cells
@@ -105,8 +106,8 @@ The outline is 2,100 x 1,400 um (2,940,000 um2), with a core of 2,059.68 x 1,357
 | Utilization at freeze | 52% | 51.96% | `make check-targets`, `da01a2d` |
 | Region utilization before the tree | 60% | 57.9% at most (centre) | `make check-floorplan`, `da01a2d` |
 | DRC, LVS, antennas | clean | 0, clean, 0; 0 markers with the stricter antenna deck (baseline and ECO) | sign-off drc, lvs, antenna; `make antenna-strict`, `da01a2d` |
-| Kit's extra DRC rules | clean | 0 markers (baseline and ECO) | extra-rules runs on the 1.1 layouts |
-| Density | chip's fill | minimum density left to the chip's fill, no maximum broken; Activ now above its minimum | density runs on the 1.1 layouts; integration notes |
+| Kit's extra DRC rules | clean | 0 markers (baseline, ECO, metal revision 1, speed grade 150) | extra-rules runs on the 1.1 layouts, on the revision at `824cc3b` and on the grade in the 1.3 release run |
+| Density | chip's fill | minimum density left to the chip's fill, no maximum broken; Activ above its minimum; the same 11 minimum-density rules on every layout | density runs on the 1.1 layouts, the revision and the grade; integration notes |
 | Spare cells | 1% to 2% of the logic cells, every register within about 100 um | 664 gates (1.9%) in 83 groups, every register within 101.2 um | spare cell table, `da01a2d` |
 | Decap | the design plan's 1,570 pF | 1,541.9 pF in 49,279 cells; 307,946 free sites left | route stage's decap report, `da01a2d` |
 | Scan: eight chains, shift through every chain | pass | 8 chains of 767 or 768, 13,336 bits shifted intact (baseline and ECO); 166 spare flip-flops off the chains | `make scan-sim eco-scan-sim`, `da01a2d` |
@@ -130,10 +131,12 @@ Closed: specification and review table, RTL at full size with `NPEAK` set from t
 self-checking bench with every review finding, constraints for both modes, synthesis, scan, floorplan,
 power grid, spare cells, placement, clock trees, decap, routing, GDS and the whole sign-off of the
 baseline; the derived kit, the ECO and its sign-off; metal revision 1 on the spare cells, with its
-patched RTL, bench and model, its change script, mask change list and sign-off; the hand-off views of
-all three with their manifest and update records (`make handoff`).
+patched RTL, bench and model, its change script, mask change list and sign-off; speed grade 150 at
+6.6667 ns, laid out anew with the part's outline and pins, with its constraints, flow, project checks
+and sign-off; the hand-off views of all four with their manifest, update records and the grade's
+record (`make handoff`); release 1.3.
 
-Open: the release run of version 1.3 with speed grade 150. Nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
+Open: nothing of the requirements' targets. The metal fill, and so the density rules, are the chip's
 obligation (integration notes, section Metal fill and density). What the sign-off did not check is
 listed in the integration notes, section Not checked.
 
@@ -153,7 +156,7 @@ observe, and its models' minimum `clk_core` insertion delay is 0.16 ns lower tha
 pins than sign-off did, which moved the slack of up to 515 port paths by up to 58 ps; the copies are
 now written as sign-off reads them (integration notes, section Speed grade 150). In speed grade 150
 the flow's wires take max RC at both corners, so its fast-corner hold repair sees slower wires than
-sign-off does, and its worst path carries two hold delay cells on a vertex input.
+sign-off does, and its worst path carries two hold delay cells on a vertex input. The outputs of the 1.1 and 1.2 release runs were lost with an earlier machine, so the 1.3 release run's byte comparison of the older layouts is against a rebuild of release 1.2's commit on the present machine (run record Release 1.3).
 
 ## Layout of the repository
 
@@ -182,15 +185,17 @@ It runs the sign-off command's source checks (lock, design, bench, coverage, mut
 metal revision 1 on its patched copy (lock, design, bench, mutants) and of speed grade 150 on its
 copy (lock, design, bench), then synthesis and the flow
 through placement, the floorplan and scan check, the early sign-off of the placed design in both
-modes, and the equivalence of the placed netlist with the RTL. It takes about 6 minutes on 8 threads.
+modes, and the equivalence of the placed netlist with the RTL. It took 9 minutes on a clean clone at `fc1f91a` on 15 cores, its tools at 8 threads.
 
 `make signoff` rebuilds the baseline, the ECO, metal revision 1 and speed grade 150 to GDS, runs the
 whole sign-off of each into `build/signoff/full`, `build/signoff/eco`, `build/signoff/rev1` and
 `build/signoff/g150`, and then the project's own checks, the grade's among them (`make check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim
 check-models scan-enable-timing current-density` and the revision's `rev1-check-floorplan rev1-scan-sim
 rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-eco-check equivalence-rev1 rev1-new-paths
-rev1-antenna-strict mask-changes`). From an empty build folder it took 78 minutes on 8 threads in the 1.2
-release run, before the grade joined it.
+rev1-antenna-strict mask-changes`). From an empty build folder it took 4 hours 54 minutes on 8 threads in
+the 1.3 release run, on a machine where the baseline's release sign-off took 1,447 s against 601 s in
+the 1.2 release run (78 minutes then, before the grade joined it); the four runs of the stricter antenna deck took
+most of its project checks.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
