@@ -279,43 +279,50 @@ $(REV1)/final/$(TOP).gds: $(STAMPS)/rev1_gds.sum
 	    -rd lef="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(REV1)/logs/gds.log 2>&1 || { tail $(REV1)/logs/gds.log; exit 1; }
 rev1-gds: $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v
 
-# SPEED GRADE 150
+# SPEED GRADE 150 AND ITS LOW-POWER LEVEL
 # The metal revision's function, with the grade's own timing patches from grade150/, laid out anew on the
 # updated kit with the core clock at 150 MHz. The layout runs the block's own stages in a make of its own
 # on the grade's build folder, kit, RTL and constraints. The grade's kit is the updated kit with its
 # max-RC wires for the flow's estimates and extraction (S1 of the plan review).
-G150 := build/dundee_pur_150
+# GRADE names the part that these rules build: 150 for the grade, 150lp for the low-power level, which
+# adds its power patches from lp150/ and is otherwise built and checked as the grade. A make of the grade
+# hands every target of the level to a make with GRADE=150lp.
+GRADE ?= 150
+GRADE_NAME := grade$(GRADE)
+G150 := build/dundee_pur_$(GRADE)
 G150_SRC := $(G150)/src
 G150_KIT := $(G150)/kit
-G150_PATCHES := $(sort $(wildcard grade150/*.patch))
+grade_PATCHES_150 := $(sort $(wildcard grade150/*.patch))
+grade_PATCHES_150lp := $(grade_PATCHES_150) $(sort $(wildcard lp150/*.patch))
+G150_PATCHES := $(grade_PATCHES_$(GRADE))
+LP150 := build/dundee_pur_150lp
 G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G150)/design.json"))["files"]))')
 G150_SDC := constraints/func_150.sdc
 G150_FLOW_SDC := constraints/func_150_flow.sdc
 G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
-.PHONY: grade150-source grade150-kit grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds \
-    grade150-image
+.PHONY: $(addprefix $(GRADE_NAME)-,source kit synth place cts route final gds image)
 
-$(STAMPS)/g150_source.sum: $(REV1_COPIED) $(REV1_PATCHES) $(G150_PATCHES) scripts/grade_design.py $(G150_SDC)
-$(G150)/design.json: $(STAMPS)/g150_source.sum
+$(STAMPS)/g$(GRADE)_source.sum: $(REV1_COPIED) $(REV1_PATCHES) $(G150_PATCHES) scripts/grade_design.py $(G150_SDC)
+$(G150)/design.json: $(STAMPS)/g$(GRADE)_source.sum
 	rm -rf $(G150_SRC)
 	mkdir -p $(G150_SRC)
 	cp --parents $(REV1_COPIED) $(G150_SRC)/
 	for patch in $(REV1_PATCHES) $(G150_PATCHES); do patch -s -p1 -d $(G150_SRC) < $$patch || exit 1; done
 	cd $(G150_SRC) && python3 -m model.gen_cases > ../gen_cases.log
 	python3 scripts/grade_design.py $(G150_SRC) $@ --clock clk_core=6.6667 --sdc $(G150_SDC)
-grade150-source: $(G150)/design.json
+$(GRADE_NAME)-source: $(G150)/design.json
 
-$(STAMPS)/g150_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py
-$(G150_KIT)/setRC.tcl: $(STAMPS)/g150_kit.sum
+$(STAMPS)/g$(GRADE)_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py
+$(G150_KIT)/setRC.tcl: $(STAMPS)/g$(GRADE)_kit.sum
 	rm -rf $(G150_KIT)
 	mkdir -p $(G150_KIT)
 	ln -s $(abspath $(KIT_ECO))/lef $(abspath $(KIT_ECO))/lib $(G150_KIT)/
 	ln -s $(abspath $(KIT_ECO))/rcx_patterns_max.rules $(G150_KIT)/rcx_patterns.rules
 	ln -s $(LAYER_MAP) $(G150_KIT)/sg13g2.map
 	python3 flow/scale_set_rc.py $(KIT_ECO)/setRC.tcl $@ 1.12
-grade150-kit: $(G150_KIT)/setRC.tcl
+$(GRADE_NAME)-kit: $(G150_KIT)/setRC.tcl
 
 # The released part's pins, from a copy of the 1.1 updated-kit DEF. The grade's own make sees no rule for
 # it, so that it never turns to the ECO's stages with the grade's settings.
@@ -325,15 +332,27 @@ $(G150)/released_pins.def: $(ECO)/final/$(TOP).def
 	cp $< $@
 endif
 
-grade150-synth grade150-place grade150-cts grade150-route grade150-final grade150-gds grade150-image: grade150-%: \
+$(addprefix $(GRADE_NAME)-,synth place cts route final gds image): $(GRADE_NAME)-%: \
     $(G150)/design.json $(G150_KIT)/setRC.tcl $(G150)/released_pins.def
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
 # The grade's layout files, made by its own make
-.PHONY: grade150-layout
-grade150-layout: grade150-gds
+.PHONY: $(GRADE_NAME)-layout
+$(GRADE_NAME)-layout: $(GRADE_NAME)-gds
 ifneq ($(BUILD),$(G150))
-$(G150)/final/$(TOP).gds $(G150)/final/$(TOP).def $(G150)/final/$(TOP).v $(G150)/synth/$(TOP).v: grade150-layout ;
+$(G150)/final/$(TOP).gds $(G150)/final/$(TOP).def $(G150)/final/$(TOP).v $(G150)/synth/$(TOP).v: $(GRADE_NAME)-layout ;
+endif
+
+# The level's targets and files, made by a make of the level
+ifneq ($(GRADE),150lp)
+grade150lp-%: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150lp
+equivalence-grade150lp: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150lp
+$(LP150)/final/$(TOP).gds $(LP150)/final/$(TOP).def $(LP150)/final/$(TOP).v $(LP150)/synth/$(TOP).v $(LP150)/design.json: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150lp
+$(LP150)/views/%: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150lp
 endif
 
 # HAND-OFF VIEWS
@@ -425,10 +444,10 @@ rev1-views: $(REV1)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(REV1_VIEWS)/$
 
 # The speed grade's views, on the updated kit, from the grade's constraints
 G150_VIEWS := $(G150)/views
-.PHONY: grade150-views
+.PHONY: $(GRADE_NAME)-views
 
-$(STAMPS)/g150_views.sum: $(G150)/final/$(TOP).def flow/views.tcl $(G150_SDC) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX))
-$(G150_VIEWS)/$(TOP)_%.lib: $(STAMPS)/g150_views.sum
+$(STAMPS)/g$(GRADE)_views.sum: $(G150)/final/$(TOP).def flow/views.tcl $(G150_SDC) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX))
+$(G150_VIEWS)/$(TOP)_%.lib: $(STAMPS)/g$(GRADE)_views.sum
 	@mkdir -p $(@D) $(G150)/logs
 	FINAL=$(G150)/final LEFS="$(ECO_LEFS)" SDC=$(G150_SDC) VIEW_LIBS="$(eco_$*_LIBS)" CORNER=$* VIEW_LIB=$@ \
 	    RCX_RULES=$(eco_$*_RCX) VIEW_SPEF=$(G150_VIEWS)/$(TOP)_$*.spef \
@@ -437,7 +456,7 @@ $(G150_VIEWS)/$(TOP)_%.lib: $(STAMPS)/g150_views.sum
 
 $(G150_VIEWS)/$(TOP).lef: $(G150_VIEWS)/$(TOP)_slow.lib
 
-grade150-views: $(G150)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(G150_VIEWS)/$(TOP)_$(c).lib) $(G150_VIEWS)/$(TOP).lef
+$(GRADE_NAME)-views: $(G150)/final/$(TOP).gds $(foreach c,$(VIEW_CORNERS),$(G150_VIEWS)/$(TOP)_$(c).lib) $(G150_VIEWS)/$(TOP).lef
 	cp $(G150)/final/$(TOP).gds $(G150)/final/$(TOP).v $(G150_VIEWS)/
 	for mode in func shift; do \
 	    sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(G150_SDC); \
@@ -470,9 +489,14 @@ g150_VIEWS := $(G150_VIEWS)
 g150_slow_LIBS := $(ECO_SLOW_LIBS)
 g150_typ_LIBS := $(eco_typ_LIBS)
 g150_fast_LIBS := $(ECO_FAST_LIBS)
-MODEL_RUNS := $(foreach v,base eco rev1 g150,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+lp150_FINAL := $(LP150)/final
+lp150_VIEWS := $(LP150)/views
+lp150_slow_LIBS := $(ECO_SLOW_LIBS)
+lp150_typ_LIBS := $(eco_typ_LIBS)
+lp150_fast_LIBS := $(ECO_FAST_LIBS)
+MODEL_RUNS := $(foreach v,base eco rev1 g150 lp150,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
 MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
-    $(G150_VIEWS)/$(TOP)_$(c).lib)
+    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib)
 .PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
 
 check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
@@ -504,7 +528,7 @@ scan_enable_run = TIMING_LIBS="$(5)" NETLIST=$(2) SPEF=$(3) CORNER=$(4) \
 .PHONY: scan-enable-timing
 
 scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
-    $(G150_VIEWS)/$(TOP)_$(c).lib)
+    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib)
 	@mkdir -p $(SCAN_ENABLE); status=0; \
 	$(call scan_enable_run,base_slow,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_slow.spef,slow,$(SLOW_LIBS)) \
 	$(call scan_enable_run,base_fast,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_fast.spef,fast,$(FAST_LIBS)) \
@@ -514,6 +538,8 @@ scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/
 	$(call scan_enable_run,rev1_fast,$(REV1)/final/$(TOP).v,$(REV1_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	$(call scan_enable_run,g150_slow,$(G150)/final/$(TOP).v,$(G150_VIEWS)/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
 	$(call scan_enable_run,g150_fast,$(G150)/final/$(TOP).v,$(G150_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
+	$(call scan_enable_run,lp150_slow,$(LP150)/final/$(TOP).v,$(LP150)/views/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
+	$(call scan_enable_run,lp150_fast,$(LP150)/final/$(TOP).v,$(LP150)/views/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	exit $$status
 
 # CHECKS AND VIEWS
@@ -548,6 +574,9 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) grade150-source
 	$(SIGNOFF) run signoff/$(TOP)_150.toml --only lock,design,bench -j 8
+	$(MAKE) grade150lp-source
+	$(SIGNOFF) run signoff/$(TOP)_150lp.toml --only lock,design,bench -j 8
+	$(MAKE) grade150lp-occupancy-sim
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -627,13 +656,19 @@ REV1_SIGNOFF_OUT ?= build/signoff/rev1
 # The block's checks run on the grade in its own make, where they find the grade's layout, RTL and kit. The
 # list-full check runs on the grade's RTL and bench. Every layout and netlist of the grade must be free of
 # banned cells, and the hand-off SDC must time the routed grade as the project's constraints do.
-G150_CHECKS := grade150-check-targets grade150-scan-sim grade150-xprop-sim grade150-counter-sim grade150-flag-sim \
-    grade150-antenna-strict grade150-banned-cells equivalence-grade150 grade150-handoff-sdc
-G150_SIGNOFF_OUT ?= build/signoff/g150
+G150_CHECKS := $(addprefix $(GRADE_NAME)-,check-targets scan-sim xprop-sim counter-sim flag-sim antenna-strict banned-cells \
+    handoff-sdc) equivalence-$(GRADE_NAME)
+G150_SIGNOFF_OUT ?= build/signoff/g$(GRADE)
 .PHONY: $(G150_CHECKS)
 
+# THE LOW-POWER LEVEL'S CHECKS
+# The grade's checks, each run in a make of the level, and the occupancy check of its banks. The power
+# grid of every part laid out anew must equal the baseline's.
+LP150_CHECKS := $(patsubst %grade150,%grade150lp,$(patsubst grade150-%,grade150lp-%,$(G150_CHECKS))) grade150lp-occupancy-sim
+LP150_SIGNOFF_OUT ?= build/signoff/g150lp
+
 PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
-    scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS)
+    scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS) $(LP150_CHECKS) grid-check
 project-checks: $(PROJECT_CHECKS)
 
 
@@ -700,7 +735,7 @@ rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 
 # The grade keeps the outline that the block's RTL freeze fixed, so the utilization at freeze is read from
 # the block's own floorplan, with the installed kit's cell LEF, which also defines every cell of the grade.
-grade150-check-targets: grade150-cts $(RESULTS)/1_floorplan.odb
+$(GRADE_NAME)-check-targets: $(GRADE_NAME)-cts $(RESULTS)/1_floorplan.odb
 	@status=0; \
 	FREEZE_DEF=$(RESULTS)/1_floorplan.def DEF=$(G150)/layout/7_place.def LEFS="$(LEFS)" \
 	    $(OPENROAD) scripts/check_utilization.tcl || status=1; \
@@ -709,13 +744,13 @@ grade150-check-targets: grade150-cts $(RESULTS)/1_floorplan.odb
 	    RESULTS=$(G150)/layout REPORTS=$(G150)/reports $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
 	exit $$status
 
-grade150-scan-sim grade150-xprop-sim grade150-antenna-strict: grade150-%: grade150-layout
+$(addprefix $(GRADE_NAME)-,scan-sim xprop-sim antenna-strict): $(GRADE_NAME)-%: $(GRADE_NAME)-layout
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
-grade150-counter-sim: $(G150)/design.json
+$(GRADE_NAME)-counter-sim: $(G150)/design.json
 	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(G150_RTL)" BENCH_DIR=$(G150_SRC)/tb VERIFY=$(G150)/verify
 
-grade150-flag-sim: $(G150)/design.json
+$(GRADE_NAME)-flag-sim: $(G150)/design.json
 	@mkdir -p $(G150)/verify
 	$(call SIMULATE,dundee_pur_tb) $(G150_SRC)/tb/dundee_pur_tb.sv $(G150_SRC)/tb/pur_flag_check.sv $(or $(FLAG_RTL),$(G150_RTL)) \
 	    $(CELL_MODELS) +test=registers > $(G150)/verify/flag_sim.log 2>&1 || { tail -30 $(G150)/verify/flag_sim.log; exit 1; }
@@ -724,11 +759,11 @@ grade150-flag-sim: $(G150)/design.json
 	@grep -q '^BENCH PASS' $(G150)/verify/flag_sim.log
 
 # BANNED_FILES can name a layout with a banned cell put in.
-grade150-banned-cells: grade150-layout
+$(GRADE_NAME)-banned-cells: $(GRADE_NAME)-layout
 	python3 scripts/check_banned.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
 	    $(or $(BANNED_FILES),$(G150)/synth/$(TOP).v $(G150)/layout/7_place.def $(G150)/final/$(TOP).def $(G150)/final/$(TOP).v)
 
-equivalence-grade150: grade150-place
+equivalence-$(GRADE_NAME): $(GRADE_NAME)-place
 	$(MAKE) --no-print-directory equivalence $(G150_VARS)
 
 # The hand-off SDC of each mode against the project's constraints, on the routed grade at the slow corner:
@@ -738,7 +773,7 @@ equivalence-grade150: grade150-place
 sdc_figures = TIMING_LIBS="$(ECO_SLOW_LIBS)" LEFS="$(ECO_LEFS)" NETLIST=$(G150)/final/$(TOP).v SPEF=$(G150_VIEWS)/$(TOP)_slow.spef MODE_SDC=$(2) \
 	    $(OPENROAD) scripts/sdc_figures.tcl > $(G150)/handoff_sdc/$(1).txt 2>&1; \
 	grep -q '^SDC FIGURES DONE' $(G150)/handoff_sdc/$(1).txt || { tail -5 $(G150)/handoff_sdc/$(1).txt; status=1; };
-grade150-handoff-sdc: grade150-views
+$(GRADE_NAME)-handoff-sdc: $(GRADE_NAME)-views
 	@mkdir -p $(G150)/handoff_sdc; status=0; \
 	$(call sdc_figures,func_project,$(G150_SDC)) \
 	$(call sdc_figures,func_handoff,$(or $(HANDOFF_SDC_DIR),$(G150_VIEWS))/$(TOP)_func.sdc) \
@@ -774,6 +809,8 @@ current-density:
 	    --current $(REV1_SIGNOFF_OUT)/ir/VDD.current.csv $(REV1_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	python3 scripts/check_current_density.py --def $(G150)/final/$(TOP).def --lef $(ECO_LEFS) \
 	    --current $(G150_SIGNOFF_OUT)/ir/VDD.current.csv $(G150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	python3 scripts/check_current_density.py --def $(LP150)/final/$(TOP).def --lef $(ECO_LEFS) \
+	    --current $(LP150_SIGNOFF_OUT)/ir/VDD.current.csv $(LP150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	exit $$status
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
@@ -783,14 +820,45 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def \
-    $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json $(G150)/final/$(TOP).gds $(G150)/design.json
+    $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json $(G150)/final/$(TOP).gds $(G150)/design.json \
+    $(LP150)/final/$(TOP).gds $(LP150)/design.json
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_150.toml -j $(THREADS) --out $(G150_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_150lp.toml -j $(THREADS) --out $(LP150_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+# POWER GRID
+# Every part laid out anew must keep the baseline's grid: special wiring, grid vias and supply pins.
+# GRID_FILES can name a scratch copy with a fault put in (tests/faults/grid_fault.py writes one).
+GRID_FILES ?= $(ECO)/final/$(TOP).def $(G150)/final/$(TOP).def $(LP150)/final/$(TOP).def
+.PHONY: grid-check
+grid-check: $(FINAL)/$(TOP).def $(GRID_FILES)
+	python3 scripts/check_grid.py --reference $(FINAL)/$(TOP).def $(GRID_FILES)
+
+# OCCUPANCY
+# The level's banks may skip only words that hold zero, which the pins show only where a skipped word
+# held a count: a check bound into every bank, on every run of the bench. OCCUPANCY_RTL can name the
+# RTL with a fault put in (tests/faults/occupancy_fault.py writes one).
+ifeq ($(GRADE),150lp)
+OCCUPANCY_TESTS := workload random1 random2 contention framing edges vertex registers resets row63 ties saturate
+.PHONY: grade150lp-occupancy-sim
+grade150lp-occupancy-sim: $(G150)/design.json
+	@mkdir -p $(G150)/verify/occupancy
+	@status=0; for test in $(OCCUPANCY_TESTS); do \
+	    log=$(G150)/verify/occupancy/$$test.log; \
+	    $(call SIMULATE,dundee_pur_tb) $(G150_SRC)/tb/dundee_pur_tb.sv tests/pur_occupancy_check.sv \
+	        $(or $(OCCUPANCY_RTL),$(G150_RTL)) $(CELL_MODELS) +test=$$test +period_ns=6.6667 \
+	        > $$log 2>&1 || { tail -30 $$log; status=1; }; \
+	    grep -e '^occupancy ' -e 'BENCH' $$log | sed "s/^/$$test: /"; \
+	    ! grep -q -e '^ERROR' -e '^%Error' $$log || status=1; \
+	    grep -q '^BENCH PASS' $$log || status=1; \
+	    test $$(grep -c '^occupancy ' $$log) -eq 4 || status=1; \
+	done; exit $$status
+endif
 
 # HAND-OFF
 # The four view sets in the order of hand-off, the update records of the ECO and of the metal revision and

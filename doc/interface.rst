@@ -572,3 +572,33 @@ Speed grade 150 is a second part of the block with the function of metal revisio
 * The port budgets stay in nanoseconds: hits 3.3 ns, vertex data and ``vtx_ready`` 4.7 ns, results
   2.9 ns and the register port 12.5 ns, as the integration notes give them for the 137.5 MHz part.
 * ``clk_reg`` and the register port's handshake are unchanged.
+
+150 MHz low-power part
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 150 MHz low-power part takes the place of speed grade 150 at the chip. Its function is speed grade
+150's exactly: every port shows the same values in the same cycles, and every register reads and
+writes as in the grade, ``REVISION`` reading 1. Clock, ports, pins, pin order, outline and port
+budgets are the grade's. Software cannot tell the two parts apart.
+
+What differs lies inside the histogram banks, and matters only to a reader of the layout, of the
+scan chains or of the macros' contents in a test:
+
+* Each copy of a bank keeps an occupancy bit for each group of eight words (64 bits a bank, 512 in
+  all), set when the fill writes a word of the group and cleared when the readout passes the group's
+  last word. Reset clears them, and the 256-cycle sweep after reset still writes zero into every word
+  of both copies.
+* The readout reads a word from its macro only where the word's group is occupied, and clears a read
+  word only where its data is not zero. A word that is not read is delivered as zero, selected after
+  the read-capture flip-flops, in the same cycle as a read word would be. A clear lands two cycles
+  after its read, one cycle later than in the grade, so the last clear of a histogram falls two cycles
+  after the next swap, well inside the 20 cycles before the fill's first access.
+* The fill reads its word only where the word's group is occupied, and otherwise adds its increments
+  to zero, unless a write of the same word in the last two cycles is forwarded as before.
+* A macro's address and write data are held at zero while its port is idle.
+* The occupancy bits, the read-capture registers and the fill pipeline's data registers run on
+  clocks gated by their own enables. All of them are scan flip-flops in the eight chains, which are
+  therefore longer than the grade's (the chain lengths are in the integration notes).
+
+The macros therefore hold exactly the data that they hold in the grade at every swap, and a word
+that the readout skips is zero in both.
