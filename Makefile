@@ -831,6 +831,29 @@ signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
+# POWER BREAKDOWN
+# The power check's figures by class, its instance table summed by unit and the macros' power by access
+# count, for speed grade 150 and the low-power level from their sign-off runs, and one macro's weighting
+# of its enables at three duties.
+POWER_BREAKDOWN := build/power_breakdown
+MACRO_TYP_LIB := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN); status=0; \
+	for part in g150:$(G150_SIGNOFF_OUT):$(G150) lp150:$(LP150_SIGNOFF_OUT):$(LP150); do \
+	    name=$${part%%:*}; rest=$${part#*:}; out=$${rest%%:*}; build=$${rest#*:}; \
+	    python3 scripts/power_breakdown.py --signoff $$out --netlist $$build/final/$(TOP).v \
+	        --csv $(POWER_BREAKDOWN)/$${name}_units.csv > $(POWER_BREAKDOWN)/$$name.txt || status=1; \
+	    python3 scripts/macro_energy.py --signoff $$out --liberty $(MACRO_TYP_LIB) >> $(POWER_BREAKDOWN)/$$name.txt || status=1; \
+	    echo "$$name:"; cat $(POWER_BREAKDOWN)/$$name.txt; \
+	done; \
+	for duty in 0.25 0.5 1.0; do \
+	    OUT=$(POWER_BREAKDOWN) DUTY=$$duty MACRO_LIB=$(MACRO_TYP_LIB) $(STA) scripts/macro_when_weighting.tcl \
+	        > $(POWER_BREAKDOWN)/weighting_$$duty.log 2>&1 || status=1; \
+	    grep -e '^duty' $(POWER_BREAKDOWN)/weighting_$$duty.log || { tail -5 $(POWER_BREAKDOWN)/weighting_$$duty.log; status=1; }; \
+	done; \
+	exit $$status
+
 # POWER GRID
 # Every part laid out anew must keep the baseline's grid: special wiring, grid vias and supply pins.
 # GRID_FILES can name a scratch copy with a fault put in (tests/faults/grid_fault.py writes one).
@@ -861,15 +884,16 @@ grade150lp-occupancy-sim: $(G150)/design.json
 endif
 
 # HAND-OFF
-# The four view sets in the order of hand-off, the update records of the ECO and of the metal revision and
-# the record of the speed grade from the sign-off reports, and a manifest with each file's checksum, kit
+# The five view sets in the order of hand-off, the update records of the ECO and of the metal revision and
+# the records of the speed grade and the low-power part from the sign-off reports, and a manifest with each file's checksum, kit
 # and commit.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: views eco-views rev1-views grade150-views
+handoff: views eco-views rev1-views grade150-views grade150lp-views
 	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
 	    --rev1-views $(REV1_VIEWS) --rev1-def $(REV1)/final/$(TOP).def --rev1-report $(REV1_SIGNOFF_OUT)/report.json \
 	    --g150-views $(G150_VIEWS) --g150-def $(G150)/final/$(TOP).def --g150-report $(G150_SIGNOFF_OUT)/report.json \
+	    --lp150-views $(LP150)/views --lp150-def $(LP150)/final/$(TOP).def --lp150-report $(LP150_SIGNOFF_OUT)/report.json \
 	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX)) \
 	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX)) \
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \

@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone.
 Every finding below was shown with a failing case and is fixed in the plan and the specification.
 Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, P1 from
 the project's own bench runs, M1 to M3 from the review of metal revision 1, and S1 to S3 of section
-Speed grade 150 from the review of that part. Each is covered by the bench run or layout run named in
+Speed grade 150 from the review of that part, and P1 to P4 of section 150 MHz low-power part from the
+review of the power recovery plan. Each is covered by the bench run or layout run named in
 the last column. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -225,3 +226,61 @@ runs the held bench on the grade's RTL.
      - medium
      - 0.54 to 0.66 ns is left at 150 MHz, and the ceiling is about 163 to 166 MHz.
      - The grade's sign-off slack of the macro read path
+
+150 MHz low-power part
+----------------------
+
+The low-power part is speed grade 150's function laid out anew for at least 20% less power (design
+plan, section Power recovery). Findings P1 to P4 of this section come from one review of that section,
+by reading, against the requirements, the release 1.3 RTL, model and run records and the kit's Liberty
+files. They are separate from P1 of the first table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One occupancy bit per word, placed with its bank, puts 512 scan flip-flops (about 32,500 um2)
+       into a bank channel of 57,826 um2 that already holds 23,000 to 24,300 um2. The channel reaches
+       96% to 98% before any selector or clock gate, against the 60% region limit. The plan's 56% to
+       61% was the whole core's fill, not a region's.
+     - high
+     - The grain follows from the room in the channel: one bit per eight words, 64 flip-flops a bank,
+       with one selector per copy and one clear of the whole copy after the readout.
+     - The floorplan check's region fills on the level before the tree; run record Power recovery
+       (trial placement)
+   * - P2
+     - The plan moved the fast-corner hold repair from max RC to min RC to remove over-repair. Slower
+       wires make hold look better, so max RC can only under-repair, and sign-off at min RC reads
+       +0.072 ns. The slow corner's macro hold (1.03 ns on ``B_DIN``) needs the delay anyway, and about
+       690 delay cells switching a few pins a cycle take about 0.3 mW.
+     - medium
+     - The grade's hold flow is kept. Useful skew on the macros is used only if a timing report asks
+       for it.
+     - The level's sign-off hold slack and hold-buffer area against the grade's (run record Power
+       recovery)
+   * - P3
+     - Clock-gating the peak list from its input stream: after an isolated crossing the matcher takes
+       the list near cycle 525 while the stream is idle, the list's valid is not cleared on the gated
+       clock, the matcher closes the next crossing unmatched and reloads the same list, and the
+       list-full flag misses its strobe or keeps a set over a write-one clear.
+     - medium
+     - The list's valid, last-row strobe, hand-over control and the flag's strobe stay on ungated
+       ``clk_core``. Only the sorting stage and the list may be gated, and only if the power figure
+       asks for it.
+     - ``test=framing`` and ``test=registers`` on the level's RTL, ``make grade150lp-flag-sim``
+   * - P4
+     - The plan counted the macros at 4 x 59.4 pJ x 150 MHz, about 36 mW. The power check weighs a
+       ``when`` state by the product of its pins' duties, and ``MEN`` shares a net with ``REN`` or
+       ``WEN``, so it reports about p x p x E, about 18 mW, and the gain of skipping empty words is
+       about 16 to 17 mW in its terms.
+     - medium
+     - Macro figures come from the check's breakdown, the weighting is shown on one macro, and a
+       project figure by access count stands beside the check's. The 20% fall applies to both, and
+       each macro's enables stay paired on one net.
+     - Run record Power recovery (breakdown before and after, both figures)
