@@ -29,6 +29,21 @@ dundee_pur_150,setup_slack_ns,0.429925
 dundee_pur_150,synth_cells,37794
 dundee_pur_150,timed_endpoints,33392
 dundee_pur_150,wire_length_um,2.56587e+06
+dundee_pur_150lp,bench_crossing_cycles,256
+dundee_pur_150lp,bench_latency_cycles,560
+dundee_pur_150lp,cell_area_um2,842058
+dundee_pur_150lp,core_area_um2,2.79503e+06
+dundee_pur_150lp,die_area_um2,2.94e+06
+dundee_pur_150lp,excepted_endpoints,9342
+dundee_pur_150lp,exceptions,12
+dundee_pur_150lp,hold_slack_ns,0.075585
+dundee_pur_150lp,max_delays_ns,46.6667
+dundee_pur_150lp,period_ns,6.6667
+dundee_pur_150lp,power_mw,35.9277
+dundee_pur_150lp,setup_slack_ns,0.556316
+dundee_pur_150lp,synth_cells,39664
+dundee_pur_150lp,timed_endpoints,35176
+dundee_pur_150lp,wire_length_um,2.66754e+06
 dundee_pur_eco,bench_crossing_cycles,256
 dundee_pur_eco,bench_latency_cycles,560
 dundee_pur_eco,cell_area_um2,791842
