@@ -38,6 +38,25 @@ SDC_FILES ?= $(SDC)
 SYNTH_SDC_FILE ?= $(SDC)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
+# FUNCTIONAL CONSTRAINTS
+# The block's and the speed grade's functional constraints are written from one body and committed. The
+# core period is their only setting, and the one-period bounds of the crossings and resets follow it.
+SDC_BODY := constraints/func.sdc.in
+CORE_PERIOD := 7.2727
+G150_CORE_PERIOD := 6.6667
+func_sdc = python3 scripts/func_sdc.py $(SDC_BODY) $(1) --period $(2)
+.PHONY: func-sdc check-func-sdc
+
+func-sdc:
+	$(call func_sdc,constraints/func.sdc,$(CORE_PERIOD))
+	$(call func_sdc,constraints/func_150.sdc,$(G150_CORE_PERIOD))
+
+check-func-sdc:
+	@status=0; \
+	$(call func_sdc,constraints/func.sdc,$(CORE_PERIOD)) --check || status=1; \
+	$(call func_sdc,constraints/func_150.sdc,$(G150_CORE_PERIOD)) --check || status=1; \
+	exit $$status
+
 export SRAM TOP THREADS PLATFORM_DIR LEFS SLOW_LIBS SDC RESULTS REPORTS SIGNAL_LAYERS FINAL
 
 .DELETE_ON_ERROR:
@@ -304,7 +323,7 @@ $(G150)/design.json: $(STAMPS)/g150_source.sum
 	cp --parents $(REV1_COPIED) $(G150_SRC)/
 	for patch in $(REV1_PATCHES) $(G150_PATCHES); do patch -s -p1 -d $(G150_SRC) < $$patch || exit 1; done
 	cd $(G150_SRC) && python3 -m model.gen_cases > ../gen_cases.log
-	python3 scripts/grade_design.py $(G150_SRC) $@ --clock clk_core=6.6667 --sdc $(G150_SDC)
+	python3 scripts/grade_design.py $(G150_SRC) $@ --clock clk_core=$(G150_CORE_PERIOD) --sdc $(G150_SDC)
 grade150-source: $(G150)/design.json
 
 $(STAMPS)/g150_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py

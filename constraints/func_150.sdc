@@ -1,3 +1,5 @@
+# Generated from constraints/func.sdc.in by scripts/func_sdc.py with clk_core at 6.6667 ns.
+# Edit the body and run make func-sdc.
 # CLOCKS
 create_clock -name clk_core -period 6.6667 [get_ports clk_core]
 create_clock -name clk_reg -period 25.0 [get_ports clk_reg]
