@@ -558,10 +558,12 @@ spare-decap-map: $(FINAL)/$(TOP).def
 	python3 scripts/spare_decap_map.py $< $(BUILD)/spares_decap.png $(LEFS)
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks, of the frozen design, of the metal revision's patched copy on the derived kit
-# and of the speed grade's copy at its clock, then the flow through placement with its own checks, the
-# early sign-off of the placed design and the equivalence of its netlist with the RTL.
+# The generated functional constraints against their body, then sign-off's source checks, of the frozen
+# design, of the metal revision's patched copy on the derived kit and of the speed grade's copy at its
+# clock, then the flow through placement with its own checks, the early sign-off of the placed design
+# and the equivalence of its netlist with the RTL.
 ci:
+	$(MAKE) check-func-sdc
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) kit rc-corners rev1-source
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8

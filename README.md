@@ -167,7 +167,7 @@ sign-off does, and its worst path carries two hold delay cells on a vertex input
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
 | `eco/` | the patches of metal revision 1 (RTL, model, bench, bound flag check), applied to a copy by `make rev1-source` |
-| `constraints/` | `func.sdc` and `shift.sdc`; speed grade 150's `func_150.sdc` and the flow's `func_150_flow.sdc` |
+| `constraints/` | `func.sdc.in`, the body from which `make func-sdc` writes the generated `func.sdc` and speed grade 150's `func_150.sdc`; `shift.sdc` and the grade flow's `func_150_flow.sdc` |
 | `flow/` | layout stages (floorplan, scan, grid, placement, clock tree, routing, fill, GDS), the kit update, the ECO, metal revision 1's change, the hand-off views |
 | `scripts/` | project checks beside sign-off |
 | `signoff/` | sign-off configurations of the baseline, the ECO, metal revision 1 and speed grade 150 and of their extra DRC runs, shared settings, modes, limits and supply feed points |
@@ -181,7 +181,8 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the sign-off command's source checks (lock, design, bench, coverage, mutants), then those of
+It checks that the generated functional constraints equal their body (`make check-func-sdc`), then
+runs the sign-off command's source checks (lock, design, bench, coverage, mutants), then those of
 metal revision 1 on its patched copy (lock, design, bench, mutants) and of speed grade 150 on its
 copy (lock, design, bench), then synthesis and the flow
 through placement, the floorplan and scan check, the early sign-off of the placed design in both
@@ -196,6 +197,10 @@ rev1-antenna-strict mask-changes`). From an empty build folder it took 4 hours 5
 the 1.3 release run, on a machine where the baseline's release sign-off took 1,447 s against 601 s in
 the 1.2 release run (78 minutes then, before the grade joined it); the four runs of the stricter antenna deck took
 most of its project checks.
+The functional constraints of both parts are edited in `constraints/func.sdc.in`, where the core
+period is the only setting (`CORE_PERIOD` and `G150_CORE_PERIOD` in the Makefile) and the one-period
+crossing and reset bounds follow it; `make func-sdc` writes `func.sdc` and `func_150.sdc`, which are
+committed with it.
 Single steps: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds`, `make early`, `make equivalence`, `make check-floorplan`, `make image`. A stage reruns when
 the content of its inputs changes. The test cases are regenerated with `python3 -m model.gen_cases`.
