@@ -70,7 +70,8 @@ modes and the equivalence of the placed netlist with the RTL (9 minutes at `fc1f
 the project's own checks (4 h 54 min on 8 threads in the 1.3 release run). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
-`make handoff` collects the views of the four parts in `build/handoff`. The test cases are
+`make handoff` collects the views of the four parts in `build/handoff`. The functional constraints of both clocks are written from one body,
+`constraints/func.sdc.in`, whose core period is its only setting: edit the body and run `make func-sdc`. The test cases are
 regenerated with `python3 -m model.gen_cases`.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the open
