@@ -96,29 +96,29 @@ $(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SD
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1 $(if $(PIN_DEF_FILES),PIN_DEF=$(PIN_DEF_FILES)))
 
-$(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl
+$(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl $(SDC_FILES)
 $(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call run_layout,scan_swap,IN_DB=$(RESULTS)/1_floorplan.odb)
 
-$(STAMPS)/taps.sum: $(RESULTS)/2_scan_swap.odb flow/load.tcl flow/taps.tcl
+$(STAMPS)/taps.sum: $(RESULTS)/2_scan_swap.odb flow/load.tcl flow/taps.tcl $(SDC_FILES)
 $(RESULTS)/3_taps.odb: $(STAMPS)/taps.sum
 	$(call run_layout,taps,IN_DB=$(RESULTS)/2_scan_swap.odb)
 
-$(STAMPS)/grid.sum: $(RESULTS)/3_taps.odb flow/load.tcl flow/grid.tcl
+$(STAMPS)/grid.sum: $(RESULTS)/3_taps.odb flow/load.tcl flow/grid.tcl $(SDC_FILES)
 $(RESULTS)/4_grid.odb: $(STAMPS)/grid.sum
 	$(call run_layout,grid,IN_DB=$(RESULTS)/3_taps.odb)
 
 # PLACEMENT
-$(STAMPS)/global_place.sum: $(RESULTS)/4_grid.odb flow/load.tcl flow/global_place.tcl
+$(STAMPS)/global_place.sum: $(RESULTS)/4_grid.odb flow/load.tcl flow/global_place.tcl $(SDC_FILES)
 $(RESULTS)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,global_place,IN_DB=$(RESULTS)/4_grid.odb)
 
-$(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl
+$(STAMPS)/scan_stitch.sum: $(RESULTS)/5_global_place.odb flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl $(SDC_FILES)
 $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,scan_stitch,IN_DB=$(RESULTS)/5_global_place.odb)
 
 $(STAMPS)/place.sum: $(RESULTS)/6_scan_stitch.odb flow/load.tcl flow/regions.tcl flow/routing_layers.tcl \
-    flow/spares.tcl flow/spare_reach.tcl flow/place.tcl flow/shift_report.tcl constraints/shift.sdc
+    flow/spares.tcl flow/spare_reach.tcl flow/place.tcl flow/shift_report.tcl $(SDC_FILES) constraints/shift.sdc
 $(RESULTS)/7_place.def: $(STAMPS)/place.sum
 	$(call run_layout,place,IN_DB=$(RESULTS)/6_scan_stitch.odb WRITE_DEF=1)
 	$(call run_layout,shift_report,IN_DB=$(RESULTS)/7_place.odb SDC=constraints/shift.sdc)
@@ -146,7 +146,7 @@ $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 OPEN_NETS_CHECK = $(OPENROAD) flow/open_nets.tcl
 
 $(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb $(RESULTS)/1_floorplan.def flow/load.tcl flow/decap.tcl flow/route.tcl \
-    flow/open_nets.tcl
+    flow/open_nets.tcl $(SDC_FILES) constraints/shift.sdc
 $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
 	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(TREE_ENV))
 
@@ -508,6 +508,11 @@ g150_VIEWS := $(G150_VIEWS)
 g150_slow_LIBS := $(ECO_SLOW_LIBS)
 g150_typ_LIBS := $(eco_typ_LIBS)
 g150_fast_LIBS := $(ECO_FAST_LIBS)
+base_SDC := $(SDC)
+eco_SDC := $(SDC)
+rev1_SDC := $(SDC)
+g150_SDC := $(G150_SDC)
+lp150_SDC := $(G150_SDC)
 lp150_FINAL := $(LP150)/final
 lp150_VIEWS := $(LP150)/views
 lp150_slow_LIBS := $(ECO_SLOW_LIBS)
@@ -528,10 +533,10 @@ $(MODEL_CHECK)/wrapper.v: $(FINAL)/$(TOP).v scripts/compare_models.py
 $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS)): $(MODEL_CHECK)/%: $(MODEL_CHECK)/wrapper.v $(MODEL_LIBS)
 	$(eval variant := $(word 1,$(subst _, ,$*)))
 	$(eval corner := $(word 2,$(subst _, ,$*)))
-	ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_VIEWS)/$(TOP)_$(corner).spef \
+	SDC=$($(variant)_SDC) ARRIVAL_LIBS="$($*_LIBS)" FLAT_NETLIST=$($(variant)_FINAL)/$(TOP).v FLAT_SPEF=$($(variant)_VIEWS)/$(TOP)_$(corner).spef \
 	    ARRIVALS=$@_flat.txt INPUT_CHECKS=$@_flat_inputs.txt \
 	    $(STA) scripts/model_arrivals.tcl > $@_flat.log 2>&1 || { tail $@_flat.log; exit 1; }
-	ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< \
+	SDC=$($(variant)_SDC) ARRIVAL_LIBS=$(or $(TIMING_VIEWS),$($(variant)_VIEWS))/$(TOP)_$(corner).lib WRAPPER=$< \
 	    ARRIVALS=$@_model.txt INPUT_CHECKS=$@_model_inputs.txt \
 	    $(STA) scripts/model_arrivals.tcl > $@_model.log 2>&1 || { tail $@_model.log; exit 1; }
 	@echo "$* model:"

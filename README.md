@@ -18,14 +18,14 @@ at the centre.*
 | Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power |
 |---|---|---|---|---|---|---|
 | `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz |
-| Setup, slow corner, `func` | 0 ns | +0.860 ns | +0.770 ns | +0.769 ns | +0.430 ns | open |
-| Hold, worst corner | 0 ns | +0.074 ns | +0.069 ns | +0.069 ns | +0.072 ns | open |
-| Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | open |
-| Outline, pins, pin order | 2,940,000 um2, the baseline's pins | 2,100 x 1,400 um | unchanged | unchanged | unchanged | open |
-| Static IR drop | 1% (of 3% per rail) | 0.163% | 0.174% | 0.174% | 0.177% | open |
-| Grid current density | the kit's DC limits | 21.8% of the limit | 22.5% | 22.5% | 22.7% | open |
-| Power at the sign-off workload | recorded (45.0 mW for the low-power part) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | open |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | open |
+| Setup, slow corner, `func` | 0 ns | +0.860 ns | +0.770 ns | +0.769 ns | +0.430 ns | +0.556 ns |
+| Hold, worst corner | 0 ns | +0.074 ns | +0.069 ns | +0.069 ns | +0.072 ns | +0.076 ns |
+| Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
+| Outline, pins, pin order | 2,940,000 um2, the baseline's pins | 2,100 x 1,400 um | unchanged | unchanged | unchanged | unchanged |
+| Static IR drop | 1% (of 3% per rail) | 0.163% | 0.174% | 0.174% | 0.177% | 0.144% |
+| Grid current density | the kit's DC limits | 21.8% of the limit | 22.5% | 22.5% | 22.7% | 22.7% |
+| Power at the sign-off workload | recorded (45.0 mW for the low-power part) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 
 The figures are from each part's release sign-off in the 1.3 release run at commit `fc1f91a`
 (run record Release 1.3, [runs/release_1_3.rst](runs/release_1_3.rst)). The drop and current density of
@@ -34,8 +34,11 @@ layouts of those parts equal a rebuild of `5b5d92d` byte for byte.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
-workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)). It is being
-developed and has no results yet.
+workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)). Its column
+comes from its development sign-off at `73c240c`, `SIGNOFF PASS` with 30 checks: 36.5% under the
+grade by the power check, and its macros 71% under the grade's by access count (10.11 against
+35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
+the breakdown, the attempts and the comparison with the grade.
 
 ## Status
 
@@ -45,7 +48,7 @@ parts and passed every project check, `signoff run --release` gave `SIGNOFF PASS
 pending, and `make handoff` wrote the four view sets. [runs/releases.rst](runs/releases.rst) lists
 every release with its commit, verdicts and figures.
 
-The low-power part is open. The metal fill and density rules are the chip's, and the integration
+The low-power part is signed off in development, and its release, version 1.4, is open. The metal fill and density rules are the chip's, and the integration
 notes list what sign-off did not check. Known weaknesses, given in full in the release history:
 
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
@@ -62,23 +65,26 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the sign-off command's source checks of the block, metal revision 1 and speed grade 150, then
-synthesis and the flow through placement, the floorplan and scan check, the early sign-off in both
-modes and the equivalence of the placed netlist with the RTL (9 minutes at `fc1f91a`).
+It checks the generated functional constraints against their body, runs the sign-off command's source
+checks of the block, metal revision 1, speed grade 150 and the low-power part and the low-power banks'
+occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
+sign-off in both modes and the equivalence of the placed netlist with the RTL (9 minutes at `fc1f91a`,
+before the low-power part's steps were added).
 
-`make signoff` builds the four released parts to GDS, signs each off under `build/signoff/` and runs
+`make signoff` builds the four released parts and the low-power part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks (4 h 54 min on 8 threads in the 1.3 release run). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
-`make handoff` collects the views of the four parts in `build/handoff`. The functional constraints of both clocks are written from one body,
+`make handoff` collects the views of the five parts in `build/handoff`. Every `grade150-` target has a
+`grade150lp-` twin for the low-power part, which `make power-breakdown` compares with the grade. The functional constraints of both clocks are written from one body,
 `constraints/func.sdc.in`, whose core period is its only setting: edit the body and run `make func-sdc`. The test cases are
 regenerated with `python3 -m model.gen_cases`.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the open
 tools OpenROAD, OpenSTA, Yosys, Verilator and KLayout, and the tools in
 [tools/README.rst](tools/README.rst). Only a `SIGNOFF PASS` of `signoff run` with
-`signoff/dundee_pur.toml`, `dundee_pur_eco.toml`, `dundee_pur_rev1.toml` or `dundee_pur_150.toml`
-counts as signed off.
+`signoff/dundee_pur.toml`, `dundee_pur_eco.toml`, `dundee_pur_rev1.toml`, `dundee_pur_150.toml` or
+`dundee_pur_150lp.toml` counts as signed off.
 
 ## Repository
 
