@@ -845,16 +845,25 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
+
+# The five sign-off runs go side by side, SIGNOFF_SIDE_BY_SIDE at a time on SIGNOFF_THREADS threads each,
+# while one make runs the project checks that do not read a sign-off run. The current density, which
+# reads the drop analyses, runs once every sign-off has ended. Each run's output is in its folder's .log.
+SIGNOFF_THREADS := 4
+SIGNOFF_SIDE_BY_SIDE ?= 3
+SIGNOFF_RUNS = $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) signoff/$(TOP)_eco.toml:$(ECO_SIGNOFF_OUT) \
+    signoff/$(TOP)_rev1.toml:$(REV1_SIGNOFF_OUT) signoff/$(TOP)_150.toml:$(G150_SIGNOFF_OUT) \
+    signoff/$(TOP)_150lp.toml:$(LP150_SIGNOFF_OUT)
 signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def \
     $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json $(G150)/final/$(TOP).gds $(G150)/design.json \
     $(LP150)/final/$(TOP).gds $(LP150)/design.json
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_rev1.toml -j $(THREADS) --out $(REV1_SIGNOFF_OUT) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_150.toml -j $(THREADS) --out $(G150_SIGNOFF_OUT) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_150lp.toml -j $(THREADS) --out $(LP150_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k project-checks || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I RUN sh -c \
+	    'config=$${1%%:*}; out=$${1#*:}; $(SIGNOFF) run $$config -j $(SIGNOFF_THREADS) --out $$out > $$out.log 2>&1; \
+	     code=$$?; echo "$$(tail -1 $$out.log)"; exit $$code' sh RUN & runs=$$!; \
+	$(MAKE) -k $(filter-out current-density,$(PROJECT_CHECKS)) || status=1; \
+	wait $$runs || status=1; \
+	$(MAKE) -k current-density || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
