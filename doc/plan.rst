@@ -540,3 +540,133 @@ to about 163 to 166 MHz.
 Power is about 55 mW at the workload, static drop about 0.19% and grid current density about 25% of
 the limit, the 1.1 updated kit's sign-off figures (50.43 mW, 0.174%, 22.5%, run record Release 1.1)
 scaled by the clock. The grid is not changed.
+
+Power recovery
+--------------
+
+The 150 MHz low-power part is speed grade 150 laid out anew with less power, so that the chip can take
+it in place of the grade. Function, clock, outline, pins and constraints are the grade's, and its RTL
+is the grade's copy of metal revision 1 with the patches in ``lp150/``. Its power at the sign-off
+workload must be at most 45.0 mW, 20% below the grade's 56.55 mW, and the macros' power by access
+count must fall by 20% as well. Every other limit is the grade's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check gives the grade 56.55 mW at the typical corner. The macros take 17.75 mW,
+the clock 12.22 mW, the sequential cells 24.98 mW, the combinational cells 1.61 mW and leakage
+0.05 mW. Summed by unit (``make power-breakdown``), the clock tree takes 12.13 mW, the eight macros
+17.75 mW, the four banks' own logic 7.29 mW, the peak finder 6.62 mW, the peak list 3.59 mW, the
+matcher 2.23 mW and every other unit together about 7 mW. The hold delay cells take 0.05 mW.
+
+A read on port A costs 26.0 pJ and a write on port B 33.4 pJ at the typical corner. In the workload
+each copy reads in about 48% and writes in about 50% of the 10,086 cycles, 35.26 mW for the eight
+macros by access count. The power check weighs a ``when`` state by the product of its pins' duties,
+and each macro's ``MEN`` shares a net with ``REN`` (or ``WEN``), so it reports about p x p x E:
+17.44 mW from the enables' duties, 17.75 mW with the pins' own energies. On one macro with its read
+enables at a duty of 0.5 the check gives 0.99 mW, against 1.95 mW for p x E and 0.98 mW for
+p x p x E. Both figures are kept, and each macro's enables stay on one net.
+
+Measures
+~~~~~~~~
+
+The readout reads and clears all 256 words of its copy in every slot, although a crossing writes at
+most 256 updates into 1,024 words and the workload's stacked hits leave about three quarters of them
+zero. The level skips every word known to be zero:
+
+* An occupancy bit for each group of eight words of each copy is set by the fill's write and cleared
+  once the readout has passed the copy's last word. The readout reads only occupied groups and the
+  fill reads its word only in an occupied group. A skipped read adds to zero, unless a write of the
+  same word in the last two cycles is forwarded as before.
+* A read word is cleared only where its data is not zero. The clear moves from one to two cycles after
+  the read, so the last clear lands two cycles after the next swap, within the 20 cycles before the
+  fill's first access.
+* Zeros for skipped words are selected after the read-capture flip-flops, never in front of them,
+  because the macro read path keeps only 0.54 to 0.66 ns for wire and skew.
+* A macro's address and write data are held at zero while its port is idle.
+* The fill pipeline's data registers (139 a bank) run on a clock gated by any valid of the pipeline,
+  and the read-capture registers (64 a bank) on a clock gated by the read of the cycle before, since
+  the macro holds its output between reads.
+
+The grain follows from the room in the bank channels. Each channel is 57,826 um2 and held 24,591 to
+26,396 um2 of placed cells in the grade, which leaves 8,300 to 10,100 um2 under the 60% region limit.
+One bit per word (512 scan flip-flops, about 32,500 um2 a bank) cannot fit, and one bit per four words
+needs 8,100 um2 for its flip-flops alone. One bit per eight words with a 64-way selector for each of
+the fill and the readout and a clear of each group as the readout passed it added 9,400 to 9,700 um2
+and took the channels to 60.8% to 62.3%. With one 32-way selector per copy, addressed by whichever of
+the fill and the readout reads that copy, and one clear of the whole copy after the readout, the
+channels hold 57.4% to 59.0%. A model of the workload's accesses gives about 7.5 mW by access count at
+four words a bit, 9.3 mW at eight and 11.7 mW at sixteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated gain
+     - Measured gain (power check; by access count)
+   * - Empty words skipped, idle pins held (``lp150/1_empty_words.patch``)
+     - 16 to 17 mW; a third or more
+     - 16.97 mW (56.55 to 39.58 mW); 25.15 mW (35.26 to 10.11 mW)
+   * - Clock gates on the fill pipelines and read capture (``lp150/2_bank_clock_gates.patch``)
+     - up to 1.9 mW; none
+     - 3.65 mW (39.58 to 35.93 mW), the banks' own logic falling from 7.76 to 4.03 mW; none
+   * - Sorting stage and list of the peak list on a gated clock
+     - under 1 mW
+     - not made, since the level is 9 mW under its limit without it
+   * - Downsizing after routing where setup slack allows
+     - small
+     - not made: 1,132 cells could step down at 0.36 ns of setup margin, and they take 0.22 mW
+       in all, so the gain is under 0.1 mW for another routing of their nets
+
+The grade's hold flow is kept (review P2), and no useful skew was needed. The list's valid, its
+last-row strobe, the hand-over control and the list-full flag's strobe stay on ungated ``clk_core``
+(review P3). Leakage is 0.05 mW and is not worked on.
+
+Budget
+~~~~~~
+
+The level's figures are from its sign-off run (run record Power recovery).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class or unit
+     - Speed grade 150
+     - Budget
+     - Level
+   * - Macros (check; by access count)
+     - 17.75 mW; 35.26 mW
+     - 2 mW; 12 mW
+     - 1.65 mW; 10.11 mW
+   * - Clock
+     - 12.22 mW
+     - 12 mW
+     - 11.04 mW
+   * - Sequential
+     - 24.98 mW
+     - 23 mW
+     - 21.59 mW
+   * - Combinational
+     - 1.61 mW
+     - 2 mW
+     - 1.65 mW
+   * - Leakage
+     - 0.05 mW
+     - 0.1 mW
+     - 0.05 mW
+   * - Clock tree (unit)
+     - 12.13 mW
+     - 12 mW
+     - 10.89 mW
+   * - Banks' own logic
+     - 7.29 mW
+     - 5 mW
+     - 4.03 mW
+   * - Peak finder, peak list, matcher
+     - 12.44 mW
+     - 12.5 mW
+     - 12.44 mW
+   * - Total (check)
+     - 56.55 mW
+     - 45.0 mW
+     - 35.93 mW

@@ -20,9 +20,18 @@ set classes {
     "peak-list sort and list" {u_peaklist.*/D}
     "matcher" {u_matcher.*/D}
     "macro read capture" {u_bank*.u_copy*.read_data*/D}
+    "macro inputs" {u_bank*.u_copy*.u_ram/A_* u_bank*.u_copy*.u_ram/B_*}
+    "bank occupancy bits" {u_bank*.occupied*/D}
 }
+
+# The occupancy bits are the low-power level's alone.
+set optional {"bank occupancy bits"}
 foreach {label pattern} $classes {
     set pins [get_pins -quiet $pattern]
+    if {![llength $pins] && $label in $optional} {
+        puts [format "%-45s not in this design" $label]
+        continue
+    }
     if {![llength $pins]} {
         puts "CLASS SLACK FAIL: $label matches no pin ($pattern)"
         exit 1
