@@ -954,6 +954,14 @@ spare-table: $(FINAL)/$(TOP).def $(REV1)/final/$(TOP).def
 grade150-table:
 	python3 scripts/grade_comparison.py runs/speed_grade_150_table.rst
 
+# The table of the power recovery's run record, speed grade 150 against the low-power part, generated from
+# both sign-off runs and layouts, and committed.
+.PHONY: grade150lp-table
+grade150lp-table:
+	python3 scripts/grade_comparison.py runs/power_recovery_table.rst --rev1-signoff $(G150_SIGNOFF_OUT) \
+	    --g150-signoff $(LP150_SIGNOFF_OUT) --rev1-def $(G150)/final/$(TOP).def --g150-def $(LP150)/final/$(TOP).def \
+	    --names "Speed grade 150" "the low-power part" --power-detail --liberty $(MACRO_TYP_LIB)
+
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table
 pin-table: views
