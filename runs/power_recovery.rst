@@ -102,7 +102,10 @@ Attempts
    once the readout has read word 255, which needs no clear decoder. An assertion holds the fill's
    in-stage off the copy that is being read out. The regions then held 57.4% to 59.0%, and the first
    whole sign-off (``build/signoff/lp_full1``) passed every check but ``record`` at 35.93 mW. The
-   second run, with ``--record``, renewed the part's row of ``runs/signoff.csv``.
+   second run, with ``--record``, gave ``SIGNOFF PASS`` with 30 checks and wrote the part's row of
+   ``runs/signoff.csv``, and a third one on the same layout at ``13d872b`` gave ``SIGNOFF PASS`` with
+   31 checks, the record included (``build/signoff/g150lp``). The rebuild after the constraints were
+   generated from one body left this layout byte-equal.
 3. Downsizing after routing was weighed and not made. With the slow corner's extraction and 0.36 ns
    of setup margin, the resizer could step down 1,132 cells, not counting the hold delay cells. In the
    check's instance table those cells take 0.219 mW together, so the gain is under 0.1 mW, against a

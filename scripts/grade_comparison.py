@@ -276,7 +276,7 @@ def main():
     lines += ["", "TNS is summed over the endpoints that each group's report lists in order of slack. "
               + ("Every group's worst listed endpoint meets its check, so no endpoint violates and TNS is 0."
                  if met else "In every group a met path follows the violating ones, so the list holds them all."), ""]
-    closing = (f"At the slow corner the {args.names[1].lower() if args.power_detail else 'grade'}'s worst setup path would reach 0 ns at a clk_core period of "
+    closing = (f"At the slow corner {args.names[1].lower() if args.power_detail else 'the grade'}'s worst setup path would reach 0 ns at a clk_core period of "
                f"{zero:.4f} ns ({1000 / zero:.1f} MHz), the period of {period:.4f} ns less its setup WNS.")
     lines.append(closing)
     for (path, _, verdict, failed), name in zip((part[0] for part in parts), (name.lower() for name in args.names)):
