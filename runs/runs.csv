@@ -91,3 +91,9 @@ release_base_1_3,fc1f91a,sign-off,0.86,,0.074,,0,769454,release 1.3 from a fresh
 release_eco_1_3,fc1f91a,sign-off,0.77,,0.069,,0,791842,release 1.3 from a fresh clone; SIGNOFF PASS --release; 31 checks; DEF byte-equal to a rebuild of release 1.2's commit
 release_rev1_1_3,fc1f91a,sign-off,0.769,,0.069,,0,791842,release 1.3 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; DEF byte-equal to a rebuild of release 1.2's commit
 release_150_1_3,fc1f91a,sign-off,0.430,,0.072,,0,802077,release 1.3 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; figures equal to the development run at eaf7468
+lp150_attempt1_place,73c240c,placement,0.21,0,,,,853332,low-power part; per-group clears and two 64-way occupancy selectors; bank regions 60.8% to 62.3% before the tree (over the 60% limit); power check 35.21 mW
+lp150_attempt2_signoff,73c240c,sign-off,0.556,0,0.076,,0,842058,low-power part; one selector per copy and a whole-copy clear; bank regions 57.4% to 59.0%; every check but record passed; 35.93 mW
+lp150_record,73c240c,sign-off,0.556,0,0.076,,0,842058,low-power part; --record; SIGNOFF PASS; 30 checks; runs/signoff.csv row written
+lp150_patch1_only,73c240c,sign-off,,,,,,,scratch clone without lp150/2_bank_clock_gates.patch; power only; 39.58 mW; macros 10.11 mW by access count
+g150_full_dev,de72f1b,sign-off,0.430,0,0.072,,0,802077,speed grade 150 rebuilt byte-equal to release 1.3; SIGNOFF PASS; 31 checks; 56.55 mW
+lp150_full_dev,13d872b,sign-off,0.556,0,0.076,,0,842058,low-power part; SIGNOFF PASS; 31 checks with the record; 35.93 mW; macros 10.11 mW by access count against the grade's 35.26 mW
