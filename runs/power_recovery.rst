@@ -193,6 +193,11 @@ All passed on the level's layout of attempt 2:
   grade's development run.
 * ``check-models``: the level's three models within 0.2 ps of flat timing on 67 outputs.
 * ``scan-enable-timing``: the level passes at the slow and the fast corner.
+* Extra rules and density (``signoff/dundee_pur_150lp_xdrc.toml``), run once with ``--only drc`` on
+  the level's GDS, 1,756 s: no marker of the main or the extra rules, and the same 11 minimum-density
+  rules broken as in the grade and release 1.1 (M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c, TM2.c), no
+  maximum broken. The density is left to the chip's fill.
+* ``current-density`` on the level's drop analysis: 22.7% of the limit at worst (VDD, Metal1).
 
 Comparison with speed grade 150
 -------------------------------
