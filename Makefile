@@ -793,7 +793,8 @@ equivalence-$(GRADE_NAME): $(GRADE_NAME)-place
 	$(MAKE) --no-print-directory equivalence $(G150_VARS)
 
 # The hand-off SDC of each mode against the project's constraints, on the routed grade at the slow corner:
-# every path group's worst slack and every endpoint's slack must agree, in any order. Both are timed in OpenROAD, as
+# every path group's worst slack and every endpoint's slack must agree, in any order, within 0.5 ps, since
+# two timing runs of the same files were seen to differ by 0.1 ps in the fourth decimal. Both are timed in OpenROAD, as
 # sign-off times them, because the helper that finds the reference pins leaves the macros out only there.
 # HANDOFF_SDC_DIR can name a folder of hand-off SDC files with a fault put in.
 sdc_figures = TIMING_LIBS="$(ECO_SLOW_LIBS)" LEFS="$(ECO_LEFS)" NETLIST=$(G150)/final/$(TOP).v SPEF=$(G150_VIEWS)/$(TOP)_slow.spef MODE_SDC=$(2) \
@@ -808,14 +809,9 @@ $(GRADE_NAME)-handoff-sdc: $(GRADE_NAME)-views
 	for mode in func shift; do \
 	    grep -e worst -e endpoint $(G150)/handoff_sdc/$${mode}_project.txt | LC_ALL=C sort > $(G150)/handoff_sdc/$${mode}_project.lines; \
 	    grep -e worst -e endpoint $(G150)/handoff_sdc/$${mode}_handoff.txt | LC_ALL=C sort > $(G150)/handoff_sdc/$${mode}_handoff.lines; \
-	    if [ -s $(G150)/handoff_sdc/$${mode}_project.lines ] && \
-	        cmp -s $(G150)/handoff_sdc/$${mode}_project.lines $(G150)/handoff_sdc/$${mode}_handoff.lines; then \
-	        echo "pass $$mode: $$(grep -c endpoint $(G150)/handoff_sdc/$${mode}_project.lines) lines equal"; \
-	        grep worst $(G150)/handoff_sdc/$${mode}_project.lines; \
-	    else \
-	        echo "fail $$mode: the hand-off SDC times the grade differently"; \
-	        diff $(G150)/handoff_sdc/$${mode}_project.lines $(G150)/handoff_sdc/$${mode}_handoff.lines | head -10; status=1; \
-	    fi; \
+	    python3 scripts/compare_sdc_figures.py $(G150)/handoff_sdc/$${mode}_project.lines \
+	        $(G150)/handoff_sdc/$${mode}_handoff.lines --mode $$mode || status=1; \
+	    grep worst $(G150)/handoff_sdc/$${mode}_project.lines; \
 	done; \
 	exit $$status
 
