@@ -7,6 +7,9 @@ each part off with the locked limits compared, and ``make handoff`` writes the v
 records Release 1.0 to Release 1.3 give each run in full. They give the runs' durations but not their
 dates.
 
+The first release run of version 1.4, at ``13d872b``, passed every sign-off but failed one project check
+by 0.1 ps and made no release (run record Release 1.4).
+
 .. list-table::
    :header-rows: 1
 
