@@ -895,8 +895,9 @@ grid-check: $(FINAL)/$(TOP).def $(GRID_FILES)
 
 # OCCUPANCY
 # The level's banks may skip only words that hold zero, which the pins show only where a skipped word
-# held a count: a check bound into every bank, on every run of the bench. OCCUPANCY_RTL can name the
-# RTL with a fault put in (tests/faults/occupancy_fault.py writes one).
+# held a count, and clock the read capture only after a read, which only power shows: a check bound into
+# every bank, on every run of the bench. OCCUPANCY_RTL can name the RTL with a fault put in
+# (tests/faults/occupancy_fault.py and capture_gate_fault.py write one each).
 ifeq ($(GRADE),150lp)
 OCCUPANCY_TESTS := workload random1 random2 contention framing edges vertex registers resets row63 ties saturate
 .PHONY: grade150lp-occupancy-sim

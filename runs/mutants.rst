@@ -237,3 +237,16 @@ low in functional operation, so we hold it at 0, and no test is added.
 
 Note that the sign-off's own prover stopped at 8 frames on all four, so its mutant check still counts
 them as survivors.
+
+Low-power part
+--------------
+
+Sign-off's mutant check of the low-power part (run record Power recovery) leaves one survivor in the
+new logic, survivor 10: ``u_bank2.u_copy1.read_done`` stuck at 1, which clocks that copy's read
+capture in every cycle. The macro holds its output between reads, so the flops load the value that
+they already hold, and no port or register changes: only power shows it. The held bench stays as it
+was, so the sign-off still counts the survivor, and it stands as a listed miss there. The project's
+occupancy check, bound into every bank by ``make grade150lp-occupancy-sim``, now fails a pulse of a
+copy's capture clock that follows an edge without a read of its macro. On a copy with the enable stuck
+at 1 in every copy (``tests/faults/capture_gate_fault.py``) it fails all twelve runs, where the held
+bench passes them.

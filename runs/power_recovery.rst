@@ -159,10 +159,11 @@ Verification
 * The held bench passes all twelve runs on the level's RTL, with coverage, in sign-off
   (``bench 16 of 16``, ``coverage 3 of 3``).
 * Mutants pass (``mutants 2 of 2``). Of the survivors, one is in the new logic and stands as a listed
-  miss: survivor 10, ``u_bank2.u_copy1.read_done`` stuck at 1. It leaves the read-capture clock
-  always on, as in the grade, which changes power and nothing that a port or register shows. The
-  others are in logic that the level did not change (the peak list at position 8, ``u_router.group_valid``
-  never reset, and ``u_pairgen.settings_load`` inverted for ``fill_threshold``).
+  miss of the held bench: survivor 10, ``u_bank2.u_copy1.read_done`` stuck at 1. It leaves the
+  read-capture clock always on, as in the grade, which changes power and nothing that a port or
+  register shows. The project's occupancy check (below) now also fails it. The others are in logic that
+  the level did not change (the peak list at position 8, ``u_router.group_valid`` never reset, and
+  ``u_pairgen.settings_load`` inverted for ``fill_threshold``).
 * Equivalence passes in sign-off (``equiv``, ``rtl``) and in ``make equivalence-grade150lp``
   (``EQUIVALENT (exit 0)``).
 * ``make grade150lp-occupancy-sim`` binds ``tests/pur_occupancy_check.sv`` into every bank. It keeps
@@ -172,6 +173,13 @@ Verification
   On a copy written by ``tests/faults/occupancy_fault.py``, in which the fill never sets group 10 of
   copy 1, it reports errors in 9 of the 12 runs (42 in bank 0 of the workload) and the target fails.
   The held bench alone passes the ``resets`` run on that copy, where the check fails it.
+* The same check counts every pulse of each copy's gated read-capture clock outside scan shift and fails
+  one that follows an edge without a read of that copy's macro, which is what survivor 10 does. In the
+  workload the capture clocks pulsed 3,200 to 3,746 times a bank, each after a read, and all twelve runs
+  pass. On a copy written by ``tests/faults/capture_gate_fault.py``, with the capture enable stuck at 1
+  in every copy, the held bench passes all twelve runs and the check fails all twelve, every bank
+  (16,934 pulses without a read in bank 0 of the workload); the target fails. The fault sticks the
+  enable in every copy, where the mutant sticks it in one.
 
 Project checks
 --------------
@@ -211,8 +219,9 @@ byte-equal to release 1.3's.
 Not checked and weaknesses
 --------------------------
 
-* Survivor 10 of the mutants (above) is a listed miss: a stuck clock enable of the read capture shows
-  only in power.
+* Survivor 10 of the mutants (above) stays a listed miss of the held bench, which sign-off's mutant
+  check runs: a stuck clock enable of the read capture shows only in power. The project's occupancy
+  check fails it, but sign-off does not run that check.
 * The peak list's sorting stage and list stay on the ungated clock, and the peak finder's window
   registers (6.6 mW, most of it their clock pins) were not worked on.
 * Downsizing after routing was not made (attempt 3).

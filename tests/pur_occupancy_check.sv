@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// Checks that the histogram bank skips a macro read only where the word holds zero.
+// Checks that the histogram bank skips a macro read only where the word holds zero, and that each copy's
+// read capture is clocked only in the cycle after a read of its macro.
 module pur_occupancy_check (
   input logic             clk,
   input logic             rst_n,
@@ -17,7 +18,10 @@ module pur_occupancy_check (
   input logic [1:0]       macro_write,     // port B enabled for a write
   input logic [1:0][7:0]  macro_write_addr,
   input logic [1:0][31:0] macro_write_data,
-  input logic [1:0][31:0] macro_write_mask
+  input logic [1:0][31:0] macro_write_mask,
+
+  input logic             scan_en,
+  input logic [1:0]       capture_clk      // each copy's gated read-capture clock
 );
 
   localparam int MAX_REPORTS = 20;
@@ -43,6 +47,8 @@ module pur_occupancy_check (
   int fill_checked = 0;
   int fill_skipped = 0;
   int errors = 0;
+  int captures = 0;
+  int capture_errors = 0;
 
   initial begin
     string path;
@@ -92,9 +98,34 @@ module pur_occupancy_check (
     end
   end
 
+  // READ CAPTURE CLOCK
+  // The capture flops load the macro's output in the cycle after a read and hold it otherwise, so a
+  // pulse of the gated clock with no read at the edge before it changes no value that a port shows,
+  // only power. The read of that edge is kept by a nonblocking assignment, which a gated edge in the
+  // same time step still finds unchanged. Scan shift clocks every flop and is not judged.
+  logic [1:0] read_before = 2'b00;
+
+  always @(posedge clk)
+    read_before <= {macro_read[1] === 1'b1, macro_read[0] === 1'b1};
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_capture
+    always @(posedge capture_clk[copy]) begin
+      if (armed && rst_n === 1'b1 && scan_en === 1'b0) begin
+        captures++;
+        if (read_before[copy] !== 1'b1) begin
+          errors++;
+          capture_errors++;
+          if (errors <= MAX_REPORTS)
+            $display("ERROR %.3f ns %s: the read capture of copy %0d was clocked with no read at the edge before",
+                     $realtime, bank, copy);
+        end
+      end
+    end
+  end
+
   final begin
-    $display("occupancy %s: readout %0d words, %0d reads skipped; fill %0d words, %0d reads skipped; %0d errors",
-             bank, readout_checked, readout_skipped, fill_checked, fill_skipped, errors);
+    $display("occupancy %s: readout %0d words, %0d reads skipped; fill %0d words, %0d reads skipped; %0d captures, %0d without a read; %0d errors",
+             bank, readout_checked, readout_skipped, fill_checked, fill_skipped, captures, capture_errors, errors);
     if (!armed)
       $display("ERROR %s: the core reset was never asserted, so nothing was judged", bank);
   end
@@ -115,5 +146,7 @@ bind pur_bank pur_occupancy_check u_occupancy_check (
   .macro_write      ({u_copy1.u_ram.B_MEN && u_copy1.u_ram.B_WEN, u_copy0.u_ram.B_MEN && u_copy0.u_ram.B_WEN}),
   .macro_write_addr ({u_copy1.u_ram.B_ADDR, u_copy0.u_ram.B_ADDR}),
   .macro_write_data ({u_copy1.u_ram.B_DIN, u_copy0.u_ram.B_DIN}),
-  .macro_write_mask ({u_copy1.u_ram.B_BM, u_copy0.u_ram.B_BM})
+  .macro_write_mask ({u_copy1.u_ram.B_BM, u_copy0.u_ram.B_BM}),
+  .scan_en          (scan_en),
+  .capture_clk      ({u_copy1.capture_clk, u_copy0.capture_clk})
 );

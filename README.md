@@ -56,8 +56,9 @@ the same files; the check now allows 0.5 ps, and the run has to be repeated (run
 the integration notes list what sign-off did not check. Known weaknesses, given in full in the release history:
 
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
-- In the low-power part one mutant of the new logic survives as a listed miss (a stuck read-capture
-  clock enable, which shows only in power), and the peak list and peak finder stay on ungated clocks.
+- In the low-power part one mutant of the new logic survives the held bench as a listed miss (a stuck
+  read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
+  the peak list and peak finder stay on ungated clocks.
 - Metal revision 1's two new flip-flops are outside the scan chains, and speed grade 150's scan was
   simulated in shift only, not in capture at 150 MHz.
 - The hand-off SDC of releases 1.0 to 1.2 moved up to 515 port paths by up to 58 ps, so a chip must
