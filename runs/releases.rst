@@ -8,7 +8,7 @@ records Release 1.0 to Release 1.3 give each run in full. They give the runs' du
 dates.
 
 The first release run of version 1.4, at ``13d872b``, passed every sign-off but failed one project check
-by 0.1 ps and made no release (run record Release 1.4).
+by 0.1 ps and made no release; the release was made from ``70fe438`` (run record Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,11 @@ by 0.1 ps and made no release (run record Release 1.4).
      - Parts
      - Verdicts
      - ``make signoff``
+   * - 1.4
+     - ``70fe438``
+     - baseline, ECO, metal revision 1, speed grade 150, 150 MHz low-power part
+     - ``SIGNOFF PASS`` with ``--release`` for all five, nothing pending
+     - 1 h 48 min
    * - 1.3
      - ``fc1f91a``
      - baseline, ECO, metal revision 1, speed grade 150
@@ -39,10 +44,23 @@ by 0.1 ps and made no release (run record Release 1.4).
      - ``SIGNOFF PASS`` with ``--release`` for both, nothing pending
      - 36 min
 
+Release 1.4
+-----------
+
+Version 1.4 is the latest release, from commit ``70fe438``. It adds the 150 MHz low-power part, a
+drop-in for speed grade 150 with its function, clock, outline and pins, which draws 35.93 mW at the
+sign-off workload against the grade's 56.55 mW (run record Power recovery). The four parts of release
+1.3 are unchanged: their final DEFs and netlists in the release run equal a rebuild of ``fc1f91a`` byte
+for byte, and their sign-off figures equal release 1.3's. ``make signoff`` ran the five sign-offs side
+by side, three at a time, beside the project checks, and took 1 h 48 min from an empty build folder,
+against 4 h 54 min for four parts one at a time in the 1.3 run. ``make handoff`` wrote 55 views in five
+sets. The run record Release 1.4 gives the run, its figures and a first run at ``13d872b`` that failed
+one project check by 0.1 ps.
+
 Release 1.3
 -----------
 
-Version 1.3 is the latest release, from commit ``fc1f91a``. It adds speed grade 150, a second part of
+Version 1.3, from commit ``fc1f91a``, added speed grade 150, a second part of
 the block with ``clk_core`` at 150 MHz (6.6667 ns) and one crossing every 256 cycles. The grade has the
 function of metal revision 1 (``REVISION`` reads 1) and the 137.5 MHz part's outline, pins and grid,
 and it was laid out anew on all layers on the updated kit. ``make grade150-gds`` runs the block's own

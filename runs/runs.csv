@@ -97,3 +97,9 @@ lp150_record,73c240c,sign-off,0.556,0,0.076,,0,842058,low-power part; --record; 
 lp150_patch1_only,73c240c,sign-off,,,,,,,scratch clone without lp150/2_bank_clock_gates.patch; power only; 39.58 mW; macros 10.11 mW by access count
 g150_full_dev,de72f1b,sign-off,0.430,0,0.072,,0,802077,speed grade 150 rebuilt byte-equal to release 1.3; SIGNOFF PASS; 31 checks; 56.55 mW
 lp150_full_dev,13d872b,sign-off,0.556,0,0.076,,0,842058,low-power part; SIGNOFF PASS; 31 checks with the record; 35.93 mW; macros 10.11 mW by access count against the grade's 35.26 mW
+release_1_4_first,13d872b,sign-off,,,,,0,,first release 1.4 run from a fresh clone; SIGNOFF PASS --release for all five parts; make signoff exit 2 (grade150lp-handoff-sdc 0.1 ps apart); no release
+release_base_1_4,70fe438,sign-off,0.86,,0.074,,0,769454,release 1.4 from a fresh clone; SIGNOFF PASS --release; 30 checks; DEF and netlist byte-equal to a rebuild of release 1.3's commit
+release_eco_1_4,70fe438,sign-off,0.77,,0.069,,0,791842,release 1.4 from a fresh clone; SIGNOFF PASS --release; 31 checks; DEF and netlist byte-equal to a rebuild of release 1.3's commit
+release_rev1_1_4,70fe438,sign-off,0.769,,0.069,,0,791842,release 1.4 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; DEF and netlist byte-equal to a rebuild of release 1.3's commit
+release_150_1_4,70fe438,sign-off,0.430,,0.072,,0,802077,release 1.4 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; second run (the first was stopped at 624 s to free memory); DEF and netlist byte-equal to a rebuild of release 1.3's commit
+release_150lp_1_4,70fe438,sign-off,0.556,,0.076,,0,842058,release 1.4 from a fresh clone; low-power part; SIGNOFF PASS --release; 31 checks; 35.93 mW; DEF and netlist byte-equal to the development build of 73c240c

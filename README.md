@@ -27,33 +27,30 @@ at the centre.*
 | Power at the sign-off workload | recorded (45.0 mW for the low-power part) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 
-The figures are from each part's release sign-off in the 1.3 release run at commit `fc1f91a`
-(run record Release 1.3, [runs/release_1_3.rst](runs/release_1_3.rst)). The drop and current density of
-the first three parts were measured at `da01a2d` and, for metal revision 1, `5b5d92d`. The 1.3 run's
-layouts of those parts equal a rebuild of `5b5d92d` byte for byte.
+The figures are from each part's release sign-off in the 1.4 release run at commit `70fe438`
+(run record Release 1.4, [runs/release_1_4.rst](runs/release_1_4.rst)), with the drop from the same
+runs and the current density from that run's `make signoff`. The four parts of release 1.3 gave the
+same figures as in 1.3, from layouts byte-equal to a rebuild of 1.3's commit `fc1f91a`.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
-workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)). Its column
-comes from its development sign-off at `73c240c`, `SIGNOFF PASS` with 30 checks: 36.5% under the
-grade by the power check, and its macros 71% under the grade's by access count (10.11 against
+workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)): 36.5% under
+the grade by the power check, and its macros 71% under the grade's by access count (10.11 against
 35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
 the breakdown, the attempts and the comparison with the grade.
 
 ## Status
 
-Version 1.3, from commit `fc1f91a`, is the latest release and adds speed grade 150 to the three parts
-of release 1.2. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for all four
-parts and passed every project check, `signoff run --release` gave `SIGNOFF PASS` for each with nothing
-pending, and `make handoff` wrote the four view sets. [runs/releases.rst](runs/releases.rst) lists
-every release with its commit, verdicts and figures.
+Version 1.4, from commit `70fe438`, is the latest release and adds the 150 MHz low-power part to the
+four parts of release 1.3. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for
+all five parts and passed every project check, `signoff run --release` gave `SIGNOFF PASS` for each
+with nothing pending, and `make handoff` wrote the five view sets (55 views). A first 1.4 run, at
+`13d872b`, had failed one project check by 0.1 ps. [runs/releases.rst](runs/releases.rst) lists every
+release with its commit, verdicts and figures, and `runs/signoff*_excerpt.txt` hold the 1.4 release
+sign-offs' check lines.
 
-The low-power part is signed off in development, and its release, version 1.4, is open. The first
-release run, at `13d872b`, gave `SIGNOFF PASS --release` for all five parts, byte-equal layouts and
-55 hand-off views, but one project check failed on a 0.1 ps difference between two timing runs of
-the same files; the check now allows 0.5 ps, and the run has to be repeated (run record Release 1.4,
-[runs/release_1_4.rst](runs/release_1_4.rst)). The metal fill and density rules are the chip's, and
-the integration notes list what sign-off did not check. Known weaknesses, given in full in the release history:
+Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
+notes list what sign-off did not check. Known weaknesses, given in full in the release history:
 
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
 - In the low-power part one mutant of the new logic survives the held bench as a listed miss (a stuck
@@ -63,8 +60,10 @@ the integration notes list what sign-off did not check. Known weaknesses, given 
   simulated in shift only, not in capture at 150 MHz.
 - The hand-off SDC of releases 1.0 to 1.2 moved up to 515 port paths by up to 58 ps, so a chip must
   take the present copy.
-- The 1.1 and 1.2 release outputs were lost, so the older layouts were compared with a rebuild of
-  `5b5d92d`.
+- The 1.1 to 1.3 release outputs were lost with earlier machines, so the older layouts were compared
+  with a rebuild of `fc1f91a`.
+- The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
+  0.1 ps; that rests on two release runs.
 
 ## Build and test
 
@@ -79,8 +78,8 @@ sign-off in both modes and the equivalence of the placed netlist with the RTL (9
 before the low-power part's steps were added).
 
 `make signoff` builds the four released parts and the low-power part to GDS, signs each off under `build/signoff/` and runs
-the project's own checks (1 h 56 min with the sign-offs side by side in the 1.4 release run at
-`13d872b`, against 4 h 54 min one at a time in the 1.3 run). Single steps are
+the project's own checks (1 h 48 min with the sign-offs side by side in the 1.4 release run at
+`70fe438`, against 4 h 54 min one at a time in the 1.3 run). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
 `make handoff` collects the views of the five parts in `build/handoff`. Every `grade150-` target has a
