@@ -74,8 +74,8 @@ The test command, which CI runs, is:
 It checks the generated functional constraints against their body, runs the sign-off command's source
 checks of the block, metal revision 1, speed grade 150 and the low-power part and the low-power banks'
 occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
-sign-off in both modes and the equivalence of the placed netlist with the RTL (9 minutes at `fc1f91a`,
-before the low-power part's steps were added).
+sign-off in both modes and the equivalence of the placed netlist with the RTL (6 min 26 s on
+a clean clone at `03d62d2`, 15 cores, tools at 8 threads).
 
 `make signoff` builds the four released parts and the low-power part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks (1 h 48 min with the sign-offs side by side in the 1.4 release run at
