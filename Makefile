@@ -92,9 +92,13 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 	$(CHECK_LOG) $(LOGS)/synth.log
 
 # FLOORPLAN
-$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC_FILES) $(PIN_DEF_FILES) $(if $(PIN_DEF_FILES),flow/pins_from_def.tcl)
+# PART_SETTINGS names a part's settings file of the floorplan and decap stages, and PIN_ORDER_FILES a
+# layout whose pin order along each edge the new pins take.
+$(STAMPS)/floorplan.sum: $(SYNTH)/$(TOP).v flow/load.tcl flow/floorplan.tcl $(SDC_FILES) $(PIN_DEF_FILES) $(if $(PIN_DEF_FILES),flow/pins_from_def.tcl) \
+    $(PIN_ORDER_FILES) $(if $(PIN_ORDER_FILES),flow/pin_order.tcl) $(PART_SETTINGS)
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1 $(if $(PIN_DEF_FILES),PIN_DEF=$(PIN_DEF_FILES)))
+	$(call run_layout,floorplan,NETLIST=$(SYNTH)/$(TOP).v WRITE_DEF=1 $(if $(PIN_DEF_FILES),PIN_DEF=$(PIN_DEF_FILES)) \
+	    $(if $(PIN_ORDER_FILES),PIN_ORDER_DEF=$(PIN_ORDER_FILES)) $(if $(PART_SETTINGS),PART_SETTINGS=$(PART_SETTINGS)))
 
 $(STAMPS)/scan_swap.sum: $(RESULTS)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl $(SDC_FILES)
 $(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.sum
@@ -146,9 +150,10 @@ $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
 OPEN_NETS_CHECK = $(OPENROAD) flow/open_nets.tcl
 
 $(STAMPS)/route.sum: $(RESULTS)/9_global_route.odb $(RESULTS)/1_floorplan.def flow/load.tcl flow/decap.tcl flow/route.tcl \
-    flow/open_nets.tcl $(SDC_FILES) constraints/shift.sdc
+    flow/open_nets.tcl $(SDC_FILES) constraints/shift.sdc $(PART_SETTINGS)
 $(RESULTS)/10_route.odb: $(STAMPS)/route.sum
-	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(TREE_ENV))
+	$(call run_layout,route,IN_DB=$(RESULTS)/9_global_route.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(TREE_ENV) \
+	    $(if $(PART_SETTINGS),PART_SETTINGS=$(PART_SETTINGS)))
 
 # FINAL VIEWS
 # Fill, then the DEF, netlist, SDC and SPEF of the routed design, and its GDS from the kit's own cell and
@@ -304,8 +309,9 @@ rev1-gds: $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v
 # on the grade's build folder, kit, RTL and constraints. The grade's kit is the updated kit with its
 # max-RC wires for the flow's estimates and extraction (S1 of the plan review).
 # GRADE names the part that these rules build: 150 for the grade, 150lp for the low-power level, which
-# adds its power patches from lp150/ and is otherwise built and checked as the grade. A make of the grade
-# hands every target of the level to a make with GRADE=150lp.
+# adds its power patches from lp150/ and is otherwise built and checked as the grade, and 150c for the
+# compact part, the level's RTL laid out in a smaller outline. A make of one part hands every target of the
+# others to a make with their GRADE.
 GRADE ?= 150
 GRADE_NAME := grade$(GRADE)
 G150 := build/dundee_pur_$(GRADE)
@@ -313,12 +319,20 @@ G150_SRC := $(G150)/src
 G150_KIT := $(G150)/kit
 grade_PATCHES_150 := $(sort $(wildcard grade150/*.patch))
 grade_PATCHES_150lp := $(grade_PATCHES_150) $(sort $(wildcard lp150/*.patch))
+grade_PATCHES_150c := $(grade_PATCHES_150lp)
 G150_PATCHES := $(grade_PATCHES_$(GRADE))
 LP150 := build/dundee_pur_150lp
+C150 := build/dundee_pur_150c
 G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G150)/design.json"))["files"]))')
 G150_SDC := constraints/func_150.sdc
 G150_FLOW_SDC := constraints/func_150_flow.sdc
-G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) PIN_DEF_FILES=$(G150)/released_pins.def \
+# The grade and the level take the released part's pins as they stand. The compact part takes its outline,
+# matcher corner and decap target from its settings file, places its pins anew on the same edges and puts
+# them in the released part's order along each edge.
+grade_PINS_150 = PIN_DEF_FILES=$(G150)/released_pins.def
+grade_PINS_150lp = $(grade_PINS_150)
+grade_PINS_150c = PIN_ORDER_FILES=$(G150)/released_pins.def PART_SETTINGS=flow/part_150c.tcl
+G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) $(grade_PINS_$(GRADE)) \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
 .PHONY: $(addprefix $(GRADE_NAME)-,source kit synth place cts route final gds image)
@@ -332,6 +346,13 @@ $(G150)/design.json: $(STAMPS)/g$(GRADE)_source.sum
 	cd $(G150_SRC) && python3 -m model.gen_cases > ../gen_cases.log
 	python3 scripts/grade_design.py $(G150_SRC) $@ --clock clk_core=$(G150_CORE_PERIOD) --sdc $(G150_SDC)
 $(GRADE_NAME)-source: $(G150)/design.json
+
+# The outline that 62% utilization by the freeze rule gives the part's own synthesized netlist
+.PHONY: $(GRADE_NAME)-outline
+$(GRADE_NAME)-outline: $(GRADE_NAME)-synth
+	UTILIZATION_TARGET=$(or $(grade_UTILIZATION_$(GRADE)),0.52) NETLIST=$(G150)/synth/$(TOP).v LEFS="$(ECO_LEFS)" \
+	    $(OPENROAD) scripts/derive_outline.tcl > $(G150)/logs/outline.log 2>&1 || { tail -5 $(G150)/logs/outline.log; exit 1; }
+	@grep -e '^cells with scan' -e '^core at' -e '^outline' $(G150)/logs/outline.log
 
 $(STAMPS)/g$(GRADE)_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py
 $(G150_KIT)/setRC.tcl: $(STAMPS)/g$(GRADE)_kit.sum
@@ -372,6 +393,18 @@ $(LP150)/final/$(TOP).gds $(LP150)/final/$(TOP).def $(LP150)/final/$(TOP).v $(LP
 	$(MAKE) --no-print-directory $@ GRADE=150lp
 $(LP150)/views/%: FORCE
 	$(MAKE) --no-print-directory $@ GRADE=150lp
+endif
+
+# The compact part's targets and files, made by a make of the compact part
+ifneq ($(GRADE),150c)
+grade150c-%: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150c
+equivalence-grade150c: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150c
+$(C150)/final/$(TOP).gds $(C150)/final/$(TOP).def $(C150)/final/$(TOP).v $(C150)/synth/$(TOP).v $(C150)/design.json: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150c
+$(C150)/views/%: FORCE
+	$(MAKE) --no-print-directory $@ GRADE=150c
 endif
 
 # HAND-OFF VIEWS
@@ -689,9 +722,15 @@ G150_SIGNOFF_OUT ?= build/signoff/g$(GRADE)
 
 # THE LOW-POWER LEVEL'S CHECKS
 # The grade's checks, each run in a make of the level, and the occupancy check of its banks. The power
-# grid of every part laid out anew must equal the baseline's.
+# grid of every part laid out anew in the block's outline must equal the baseline's.
 LP150_CHECKS := $(patsubst %grade150,%grade150lp,$(patsubst grade150-%,grade150lp-%,$(G150_CHECKS))) grade150lp-occupancy-sim
 LP150_SIGNOFF_OUT ?= build/signoff/g150lp
+
+# THE COMPACT PART'S CHECKS
+# The level's checks, each run in a make of the compact part, with the utilization at 62% of its own freeze
+# floorplan, and its own grid figures in place of the comparison with the baseline's grid.
+C150_CHECKS := $(patsubst %grade150lp,%grade150c,$(patsubst grade150lp-%,grade150c-%,$(LP150_CHECKS))) grade150c-grid-figures
+C150_SIGNOFF_OUT ?= build/signoff/g150c
 
 PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
     scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS) $(LP150_CHECKS) grid-check
@@ -759,11 +798,19 @@ rev1-new-paths: $(foreach c,slow fast,$(REV1_VIEWS)/$(TOP)_$(c).lib)
 rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
 
-# The grade keeps the outline that the block's RTL freeze fixed, so the utilization at freeze is read from
-# the block's own floorplan, with the installed kit's cell LEF, which also defines every cell of the grade.
-$(GRADE_NAME)-check-targets: $(GRADE_NAME)-cts $(RESULTS)/1_floorplan.odb
+# The grade and the level keep the outline that the block's RTL freeze fixed, so their utilization at
+# freeze is read from the block's own floorplan, with the installed kit's cell LEF, which also defines every
+# cell of the grade. The compact part's outline is its own, at 62% of its own freeze floorplan.
+# G150_FREEZE_DEF can name another floorplan, such as the block's, to see the compact part's check fail.
+grade_FREEZE_150 := $(RESULTS)/1_floorplan.def
+grade_FREEZE_150lp := $(RESULTS)/1_floorplan.def
+grade_FREEZE_150c := $(G150)/layout/1_floorplan.def
+grade_UTILIZATION_150c := 0.62
+G150_FREEZE_DEF ?= $(grade_FREEZE_$(GRADE))
+$(GRADE_NAME)-check-targets: $(GRADE_NAME)-cts $(if $(filter 150c,$(GRADE)),,$(RESULTS)/1_floorplan.odb)
 	@status=0; \
-	FREEZE_DEF=$(RESULTS)/1_floorplan.def DEF=$(G150)/layout/7_place.def LEFS="$(LEFS)" \
+	FREEZE_DEF=$(G150_FREEZE_DEF) DEF=$(G150)/layout/7_place.def LEFS="$(LEFS)" \
+	    $(if $(grade_UTILIZATION_$(GRADE)),UTILIZATION_TARGET=$(grade_UTILIZATION_$(GRADE))) \
 	    $(OPENROAD) scripts/check_utilization.tcl || status=1; \
 	$(MAKE) --no-print-directory check-floorplan $(G150_VARS) || status=1; \
 	CLOCK_DB=$(G150)/layout/8_cts.odb PLATFORM_DIR=$(abspath $(G150_KIT)) SLOW_LIBS="$(ECO_SLOW_LIBS)" SDC=$(G150_SDC) \
@@ -898,10 +945,10 @@ grid-check: $(FINAL)/$(TOP).def $(GRID_FILES)
 # held a count, and clock the read capture only after a read, which only power shows: a check bound into
 # every bank, on every run of the bench. OCCUPANCY_RTL can name the RTL with a fault put in
 # (tests/faults/occupancy_fault.py and capture_gate_fault.py write one each).
-ifeq ($(GRADE),150lp)
+ifneq ($(filter 150lp 150c,$(GRADE)),)
 OCCUPANCY_TESTS := workload random1 random2 contention framing edges vertex registers resets row63 ties saturate
-.PHONY: grade150lp-occupancy-sim
-grade150lp-occupancy-sim: $(G150)/design.json
+.PHONY: $(GRADE_NAME)-occupancy-sim
+$(GRADE_NAME)-occupancy-sim: $(G150)/design.json
 	@mkdir -p $(G150)/verify/occupancy
 	@status=0; for test in $(OCCUPANCY_TESTS); do \
 	    log=$(G150)/verify/occupancy/$$test.log; \

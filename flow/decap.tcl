@@ -13,6 +13,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}  ;# fF at 1.2 V, typical
 set target_capacitance 1570.0                                      ;# pF for the block
 set most_used 0.70                                                ;# of a region's free sites
+# A part with another charge a cycle names its settings file, which may set its own target.
+if {[info exists ::env(PART_SETTINGS)]} {
+    source $::env(PART_SETTINGS)
+}
 set padded {sg13g2_inv_1 sg13g2_buf_1}
 
 # Floorplan regions, from the floorplan's DEF

@@ -4,6 +4,11 @@ source [file dirname [info script]]/load.tcl
 set die_width 2100
 set die_height 1400
 set core_margin 20
+# A part with another outline names its settings file, which may set the outline and the matcher corner's
+# least size.
+if {[info exists ::env(PART_SETTINGS)]} {
+    source $::env(PART_SETTINGS)
+}
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
@@ -173,6 +178,11 @@ set region_fill 0.55
 set spine_height [expr {$spine_y1 - $spine_y0}]
 set corner_x0 [expr {$spine_x1 - ($spine_x1 - $spine_x0) / 3.0}]
 set corner_y0 [expr {$spine_y1 - $spine_height / 2.0}]
+if {[info exists matcher_corner_min]} {
+    lassign $matcher_corner_min corner_width corner_height
+    set corner_x0 [expr {min($corner_x0, $spine_x1 - $corner_width)}]
+    set corner_y0 [expr {min($corner_y0, $spine_y1 - $corner_height)}]
+}
 set corner_area [expr {($spine_x1 - $corner_x0) * ($spine_y1 - $corner_y0)}]
 
 set north_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $spine_y1)}]
@@ -253,10 +263,15 @@ set_io_pin_constraint -pin_names [dict get $pins north] -region top:$spine_x0-$s
 set_io_pin_constraint -pin_names [dict get $pins south] -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
 
-# A drop-in replacement of a released part takes that part's pins instead.
+# A drop-in replacement of a released part takes that part's pins instead. A part in another outline
+# keeps a released part's order along each edge instead: its pins take the places found here in that order.
 if {[info exists ::env(PIN_DEF)]} {
     source [file dirname [info script]]/pins_from_def.tcl
     copy_pins_from_def $::env(PIN_DEF)
+}
+if {[info exists ::env(PIN_ORDER_DEF)]} {
+    source [file dirname [info script]]/pin_order.tcl
+    order_pins_as $::env(PIN_ORDER_DEF)
 }
 
 save_stage 1_floorplan

@@ -1,5 +1,9 @@
 # TARGETS
 set utilization_target 0.52      ;# cell and macro area over core area at RTL freeze
+# A part with an outline of its own gives its target; the compact part's is 62%.
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+    set utilization_target $::env(UTILIZATION_TARGET)
+}
 set utilization_tolerance 0.005  ;# rounding of the outline to whole microns
 set aspect_target 1.5            ;# outline width over height
 set aspect_tolerance 0.01
@@ -24,32 +28,7 @@ foreach lef $::env(LEFS) {
 }
 set db [ord::get_db]
 
-# The outline is sized from the synthesized netlist with each flip-flop counted as its scan twin, which
-# the floorplan swaps in, and the macros. Taps, buffers and the clock tree come later and are left out.
-proc cell_areas {block} {
-    set db [ord::get_db]
-    set cells 0.0
-    set macros 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            set macros [expr {$macros + [$master getWidth] * double([$master getHeight])}]
-            continue
-        }
-        set twin [$db findMaster "sg13g2_s[string range [$master getName] 7 end]"]
-        if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
-            set master $twin
-        }
-        set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
-    }
-    set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-    list [expr {$cells / $dbu2}] [expr {$macros / $dbu2}]
-}
-proc core_area {block} {
-    set core [$block getCoreArea]
-    set dbu [$block getDbUnitsPerMicron]
-    expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}
-}
+source [file dirname [info script]]/freeze_area.tcl
 
 # UTILIZATION AT FREEZE
 read_def $::env(FREEZE_DEF)

@@ -1,0 +1,22 @@
+# Settings of the compact part (dundee_pur_150c), read by the floorplan and decap stages after their own
+# values for the block, which they replace.
+
+# OUTLINE
+# 3:2 at 62% utilization by the freeze rule, from the part's own synthesis with scan on the updated kit
+# (make grade150c-outline): 735,861 um2 of cells with scan and 770,133 um2 of macros over a core of
+# 1,921.44 x 1,262.52 um (4,003 sites by 334 rows) give 62.08%, in a die of 1,962 x 1,308 um
+# (2,566,296 um2) with the block's 20 um core margins.
+set die_width 1962
+set die_height 1308
+
+# MATCHER CORNER
+# The north-east corner of the centre joins the matcher's north and east arms, and every wire between them
+# passes through it, so it keeps at least the released part's 204.5 x 304.5 um, rather than a third of the
+# narrower spine's width and half its height (147.2 x 259.1 um here).
+set matcher_corner_min {204.6 304.6}
+
+# DECAP
+# About 0.7 nF from the part's own charge by the design plan's method: 35.93 mW at 1.2 V and 150 MHz is
+# 0.200 nC a cycle, 1,660 pF on the rails for a 10% droop, of which the cells, N-well and macros give
+# about 1,000 pF.
+set target_capacitance 700.0
