@@ -551,9 +551,15 @@ lp150_VIEWS := $(LP150)/views
 lp150_slow_LIBS := $(ECO_SLOW_LIBS)
 lp150_typ_LIBS := $(eco_typ_LIBS)
 lp150_fast_LIBS := $(ECO_FAST_LIBS)
-MODEL_RUNS := $(foreach v,base eco rev1 g150 lp150,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
+c150_SDC := $(G150_SDC)
+c150_FINAL := $(C150)/final
+c150_VIEWS := $(C150)/views
+c150_slow_LIBS := $(ECO_SLOW_LIBS)
+c150_typ_LIBS := $(eco_typ_LIBS)
+c150_fast_LIBS := $(ECO_FAST_LIBS)
+MODEL_RUNS := $(foreach v,base eco rev1 g150 lp150 c150,$(foreach c,$(VIEW_CORNERS),$(v)_$(c)))
 MODEL_LIBS := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
-    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib)
+    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib $(C150)/views/$(TOP)_$(c).lib)
 .PHONY: check-models $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
 
 check-models: $(addprefix $(MODEL_CHECK)/,$(MODEL_RUNS))
@@ -585,7 +591,7 @@ scan_enable_run = TIMING_LIBS="$(5)" NETLIST=$(2) SPEF=$(3) CORNER=$(4) \
 .PHONY: scan-enable-timing
 
 scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/$(TOP)_$(c).lib $(REV1_VIEWS)/$(TOP)_$(c).lib \
-    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib)
+    $(G150_VIEWS)/$(TOP)_$(c).lib $(LP150)/views/$(TOP)_$(c).lib $(C150)/views/$(TOP)_$(c).lib)
 	@mkdir -p $(SCAN_ENABLE); status=0; \
 	$(call scan_enable_run,base_slow,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_slow.spef,slow,$(SLOW_LIBS)) \
 	$(call scan_enable_run,base_fast,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_fast.spef,fast,$(FAST_LIBS)) \
@@ -597,6 +603,8 @@ scan-enable-timing: $(foreach c,slow fast,$(VIEWS)/$(TOP)_$(c).lib $(ECO_VIEWS)/
 	$(call scan_enable_run,g150_fast,$(G150)/final/$(TOP).v,$(G150_VIEWS)/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	$(call scan_enable_run,lp150_slow,$(LP150)/final/$(TOP).v,$(LP150)/views/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
 	$(call scan_enable_run,lp150_fast,$(LP150)/final/$(TOP).v,$(LP150)/views/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
+	$(call scan_enable_run,c150_slow,$(C150)/final/$(TOP).v,$(C150)/views/$(TOP)_slow.spef,slow,$(ECO_SLOW_LIBS)) \
+	$(call scan_enable_run,c150_fast,$(C150)/final/$(TOP).v,$(C150)/views/$(TOP)_fast.spef,fast,$(ECO_FAST_LIBS)) \
 	exit $$status
 
 # CHECKS AND VIEWS
@@ -636,6 +644,8 @@ ci:
 	$(MAKE) grade150lp-source
 	$(SIGNOFF) run signoff/$(TOP)_150lp.toml --only lock,design,bench -j 8
 	$(MAKE) grade150lp-occupancy-sim
+	$(MAKE) grade150c-source
+	$(SIGNOFF) run signoff/$(TOP)_150c.toml --only lock,design,bench -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -732,8 +742,16 @@ LP150_SIGNOFF_OUT ?= build/signoff/g150lp
 C150_CHECKS := $(patsubst %grade150lp,%grade150c,$(patsubst grade150lp-%,grade150c-%,$(LP150_CHECKS))) grade150c-grid-figures
 C150_SIGNOFF_OUT ?= build/signoff/g150c
 
+# The compact part's grid against the grid's own figures: rails on every row edge, the core stripes' width
+# and pitch, Metal5 over the macros only, the supply pins on the core stripes and a full via stack at each
+# crossing. GRID_FIGURES_DEF can name a scratch copy with a fault put in (tests/faults/grid_fault.py).
+.PHONY: grade150c-grid-figures
+grade150c-grid-figures: $(C150)/final/$(TOP).def
+	python3 scripts/check_grid_figures.py --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
+	    $(or $(GRID_FIGURES_DEF),$(C150)/final/$(TOP).def)
+
 PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
-    scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS) $(LP150_CHECKS) grid-check
+    scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS) $(LP150_CHECKS) $(C150_CHECKS) grid-check
 project-checks: $(PROJECT_CHECKS)
 
 
@@ -880,26 +898,30 @@ current-density:
 	    --current $(G150_SIGNOFF_OUT)/ir/VDD.current.csv $(G150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	python3 scripts/check_current_density.py --def $(LP150)/final/$(TOP).def --lef $(ECO_LEFS) \
 	    --current $(LP150_SIGNOFF_OUT)/ir/VDD.current.csv $(LP150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	python3 scripts/check_current_density.py --def $(C150)/final/$(TOP).def --lef $(ECO_LEFS) \
+	    --current $(C150_SIGNOFF_OUT)/ir/VDD.current.csv $(C150_SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	exit $$status
 
 # The drop analysis feeds each supply where the chip's TopMetal2 straps cross the block's stripes. The
 # points are generated from the final DEF and committed.
 signoff/$(TOP).power.toml: $(FINAL)/$(TOP).def flow/power_sources.py
 	python3 flow/power_sources.py $< $@
+signoff/$(TOP)_150c.power.toml: $(C150)/final/$(TOP).def flow/power_sources.py
+	python3 flow/power_sources.py $< $@
 
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
-# The five sign-off runs go side by side, SIGNOFF_SIDE_BY_SIDE at a time on SIGNOFF_THREADS threads each,
+# The six sign-off runs go side by side, SIGNOFF_SIDE_BY_SIDE at a time on SIGNOFF_THREADS threads each,
 # while one make runs the project checks that do not read a sign-off run. The current density, which
 # reads the drop analyses, runs once every sign-off has ended. Each run's output is in its folder's .log.
 SIGNOFF_THREADS := 4
 SIGNOFF_SIDE_BY_SIDE ?= 3
 SIGNOFF_RUNS = $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) signoff/$(TOP)_eco.toml:$(ECO_SIGNOFF_OUT) \
     signoff/$(TOP)_rev1.toml:$(REV1_SIGNOFF_OUT) signoff/$(TOP)_150.toml:$(G150_SIGNOFF_OUT) \
-    signoff/$(TOP)_150lp.toml:$(LP150_SIGNOFF_OUT)
+    signoff/$(TOP)_150lp.toml:$(LP150_SIGNOFF_OUT) signoff/$(TOP)_150c.toml:$(C150_SIGNOFF_OUT)
 signoff: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml $(RC_CORNER_RULES) $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO)/start.def \
     $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v $(REV1)/design.json $(G150)/final/$(TOP).gds $(G150)/design.json \
-    $(LP150)/final/$(TOP).gds $(LP150)/design.json
+    $(LP150)/final/$(TOP).gds $(LP150)/design.json $(C150)/final/$(TOP).gds $(C150)/design.json signoff/$(TOP)_150c.power.toml
 	@mkdir -p build/signoff; status=0; \
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I RUN sh -c \
 	    'config=$${1%%:*}; out=$${1#*:}; $(SIGNOFF) run $$config -j $(SIGNOFF_THREADS) --out $$out > $$out.log 2>&1; \
@@ -963,16 +985,17 @@ $(GRADE_NAME)-occupancy-sim: $(G150)/design.json
 endif
 
 # HAND-OFF
-# The five view sets in the order of hand-off, the update records of the ECO and of the metal revision and
-# the records of the speed grade and the low-power part from the sign-off reports, and a manifest with each file's checksum, kit
+# The six view sets in the order of hand-off, the update records of the ECO and of the metal revision and
+# the records of the speed grade, the low-power part and the compact part from the sign-off reports, and a manifest with each file's checksum, kit
 # and commit.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: views eco-views rev1-views grade150-views grade150lp-views
+handoff: views eco-views rev1-views grade150-views grade150lp-views grade150c-views
 	python3 scripts/handoff.py --out $(HANDOFF) --base-views $(VIEWS) --eco-views $(ECO_VIEWS) \
 	    --rev1-views $(REV1_VIEWS) --rev1-def $(REV1)/final/$(TOP).def --rev1-report $(REV1_SIGNOFF_OUT)/report.json \
 	    --g150-views $(G150_VIEWS) --g150-def $(G150)/final/$(TOP).def --g150-report $(G150_SIGNOFF_OUT)/report.json \
 	    --lp150-views $(LP150)/views --lp150-def $(LP150)/final/$(TOP).def --lp150-report $(LP150_SIGNOFF_OUT)/report.json \
+	    --c150-views $(C150)/views --c150-def $(C150)/final/$(TOP).def --c150-report $(C150_SIGNOFF_OUT)/report.json \
 	    --base-kit $(LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(base_$(c)_RCX)) \
 	    --eco-kit $(ECO_LEFS) $(ECO_SLOW_LIBS) $(eco_typ_LIBS) $(ECO_FAST_LIBS) $(foreach c,$(VIEW_CORNERS),$(eco_$(c)_RCX)) \
 	    --base-lef $(LEFS) --eco-lef $(ECO_LEFS) --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_DEF) \
@@ -1005,6 +1028,14 @@ grade150lp-table:
 	python3 scripts/grade_comparison.py runs/power_recovery_table.rst --rev1-signoff $(G150_SIGNOFF_OUT) \
 	    --g150-signoff $(LP150_SIGNOFF_OUT) --rev1-def $(G150)/final/$(TOP).def --g150-def $(LP150)/final/$(TOP).def \
 	    --names "Speed grade 150" "the low-power part" --power-detail --liberty $(MACRO_TYP_LIB)
+
+# The table of the compact part's run record, the low-power part against the compact part, generated from
+# both sign-off runs and layouts, and committed. Each part's outline log comes from its outline target.
+.PHONY: grade150c-table
+grade150c-table: grade150lp-outline grade150c-outline
+	python3 scripts/grade_comparison.py runs/compact_outline_table.rst --rev1-signoff $(LP150_SIGNOFF_OUT) \
+	    --g150-signoff $(C150_SIGNOFF_OUT) --rev1-def $(LP150)/final/$(TOP).def --g150-def $(C150)/final/$(TOP).def \
+	    --names "the low-power part" "the compact part" --power-detail --layout-detail --liberty $(MACRO_TYP_LIB)
 
 # The pin table of the integration notes, generated from the abstract and committed.
 .PHONY: pin-table

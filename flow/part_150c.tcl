@@ -1,6 +1,3 @@
-# Settings of the compact part (dundee_pur_150c), read by the floorplan and decap stages after their own
-# values for the block, which they replace.
-
 # OUTLINE
 # 3:2 at 62% utilization by the freeze rule, from the part's own synthesis with scan on the updated kit
 # (make grade150c-outline): 735,861 um2 of cells with scan and 770,133 um2 of macros over a core of
@@ -12,7 +9,7 @@ set die_height 1308
 # MATCHER CORNER
 # The north-east corner of the centre joins the matcher's north and east arms, and every wire between them
 # passes through it, so it keeps at least the released part's 204.5 x 304.5 um, rather than a third of the
-# narrower spine's width and half its height (147.2 x 259.1 um here).
+# narrower spine's width and half its height (158.5 x 257.3 um here).
 set matcher_corner_min {204.6 304.6}
 
 # DECAP

@@ -1,7 +1,3 @@
-# Pins in another layout's order along each edge. The pins were placed here on the same edges as in that
-# layout; on each edge the places found stay and are dealt out again, lowest first, to the pins in the
-# order of that layout's DEF, counted from the edge's lower or left end. Shapes and layers go with the
-# places, so every pin stays on a legal slot of its edge.
 proc pin_edge {box die} {
     lassign $die dx0 dy0 dx1 dy1
     lassign $box x0 y0 x1 y1
@@ -17,6 +13,8 @@ proc pin_edge {box die} {
     return inside
 }
 
+# The pins placed here take the released DEF's order along each edge. The places found stay, so every pin
+# keeps a legal slot, and are dealt out lowest first.
 proc order_pins_as {def} {
     set block [ord::get_db_block]
     set file [open $def]

@@ -168,6 +168,48 @@ def region_fills(path):
     return fills
 
 
+# OUTLINE, DECAP AND GLOBAL ROUTE
+def outline(def_path):
+    text = open(need(def_path), encoding="latin-1").read(2_000_000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    rows = re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text)
+    site = re.search(r"\nROW \S+ (\S+) ", text)
+    if not units or not die or not rows or not site:
+        raise Unreadable(f"{def_path} gives no units, die or rows")
+    dbu = int(units.group(1))
+    x0, y0, x1, y1 = (int(value) / dbu for value in die.groups())
+    heights = sorted({int(row[1]) for row in rows})
+    height = (heights[1] - heights[0]) / dbu
+    core_x0 = min(int(row[0]) for row in rows) / dbu
+    core_x1 = max(int(row[0]) + int(row[2]) * int(row[3]) for row in rows) / dbu
+    core_y0 = heights[0] / dbu
+    core_y1 = heights[-1] / dbu + height
+    return (x1 - x0, y1 - y0), (core_x1 - core_x0, core_y1 - core_y0)
+
+
+def freeze_areas(path):
+    found = re.search(r"^cells with scan (\d+) um2, macros (\d+) um2", open(need(path)).read(), re.M)
+    if not found:
+        raise Unreadable(f"{path} gives no cell and macro areas")
+    return int(found.group(1)), int(found.group(2))
+
+
+def decap_totals(path):
+    for line in open(need(path)):
+        words = line.split()
+        if words[:1] == ["total"] and len(words) == 5:
+            return int(words[1]), float(words[2]), int(words[3]), int(words[4])
+    raise Unreadable(f"{path} has no total row")
+
+
+def route_excess(path):
+    found = re.search(r"^edges over the adjusted capacity (\d+)$", open(need(path)).read(), re.M)
+    if not found:
+        raise Unreadable(f"{path} gives no count of edges over the adjusted capacity")
+    return int(found.group(1))
+
+
 # TABLE
 def main():
     parser = argparse.ArgumentParser(description="Table of metal revision 1 against speed grade 150")
@@ -181,6 +223,8 @@ def main():
     parser.add_argument("--power-detail", action="store_true",
                         help="adds power by class and unit, the macros by access count and the region fills")
     parser.add_argument("--liberty", help="the macro's typical-corner Liberty, for the access count")
+    parser.add_argument("--layout-detail", action="store_true",
+                        help="adds outline, utilization at freeze, decap, free sites and global route overflow")
     args = parser.parse_args()
 
     try:
@@ -252,6 +296,28 @@ def main():
             for region in fills[0]:
                 rows.append((f"Region fill before the tree, {region}",
                              *(f"{part.get(region, 0.0):.1f}%" for part in fills), "``place_regions.rpt``"))
+        if args.layout_detail:
+            builds = [os.path.dirname(os.path.dirname(def_path)) for def_path in (args.rev1_def, args.g150_def)]
+            shapes = [outline(def_path) for def_path in (args.rev1_def, args.g150_def)]
+            rows.append(("Die", *(f"{w:,.2f} x {h:,.2f} um ({w * h:,.0f} um2)" for (w, h), _ in shapes),
+                         "final DEF"))
+            rows.append(("Core", *(f"{w:,.2f} x {h:,.2f} um ({w * h:,.0f} um2)" for _, (w, h) in shapes),
+                         "final DEF, rows"))
+            cells = []
+            for build in builds:
+                scan, macros = freeze_areas(os.path.join(build, "logs", "outline.log"))
+                (_, (w, h)) = outline(os.path.join(build, "layout", "1_floorplan.def"))
+                cells.append(f"{100 * (scan + macros) / (w * h):.2f}% ({scan:,} + {macros:,} um2)")
+            rows.append(("Utilization at freeze, synthesized cells with scan and macros over the part's own core",
+                         *cells, "``outline.log``, freeze floorplan"))
+            decaps = [decap_totals(os.path.join(build, "reports", "decap.rpt")) for build in builds]
+            rows.append(("Decap placed", *(f"{cap:,.1f} pF in {count:,} cells" for count, cap, _, _ in decaps),
+                         "``decap.rpt``"))
+            rows.append(("Free sites before decap / after", *(f"{free:,} / {left:,}" for _, _, free, left in decaps),
+                         "``decap.rpt``"))
+            rows.append(("Global route, gcell edges over the adjusted capacity",
+                         *(f"{route_excess(os.path.join(build, 'reports', 'global_route_summary.txt'))}"
+                           for build in builds), "``global_route_summary.txt``"))
         pair("clk_core period", "period_clk_core_ns", "{:.4f} ns")
         pair("clk_reg period", "period_clk_reg_ns", "{:.1f} ns")
         pair("Setup slack, worst of every mode and corner", "setup_slack_ns", "{:+.3f} ns")

@@ -232,6 +232,9 @@ def main():
     parser.add_argument("--lp150-views", required=True)
     parser.add_argument("--lp150-def", required=True)
     parser.add_argument("--lp150-report", required=True)
+    parser.add_argument("--c150-views", required=True)
+    parser.add_argument("--c150-def", required=True)
+    parser.add_argument("--c150-report", required=True)
     args = parser.parse_args()
 
     if os.path.isdir(args.out):
@@ -244,6 +247,7 @@ def main():
         ("3_rev1", args.rev1_views, f"updated kit from make kit, files {kit_id(args.eco_kit)}"),
         ("4_grade150", args.g150_views, f"updated kit from make kit, files {kit_id(args.eco_kit)}"),
         ("5_grade150lp", args.lp150_views, f"updated kit from make kit, files {kit_id(args.eco_kit)}"),
+        ("6_grade150c", args.c150_views, f"updated kit from make kit, files {kit_id(args.eco_kit)}"),
     ]
 
     # VIEWS AND MANIFEST
@@ -289,6 +293,15 @@ def main():
         print(f"handoff: low-power part record not written: {missing}")
     else:
         lines.append(f"{'grade150lp_record.rst':<34} {digest(record)}  record of speed grade 150 and the low-power part")
+    record = os.path.join(args.out, "grade150c_record.rst")
+    missing = grade_record(args, record, (args.lp150_report, args.lp150_def), (args.c150_report, args.c150_def),
+                           "the compact part",
+                           ("Figure", "150 MHz low-power part (sign-off)", "Compact part (sign-off)"))
+    if missing:
+        lines.append(f"{'grade150c_record.rst':<34} {'-':<64}  not written: {missing}")
+        print(f"handoff: compact part record not written: {missing}")
+    else:
+        lines.append(f"{'grade150c_record.rst':<34} {digest(record)}  record of the low-power part and the compact part")
     with open(os.path.join(args.out, "MANIFEST.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"handoff: {len(sets) * len(ORDER)} views in {args.out}, commit {built}")
