@@ -1005,8 +1005,10 @@ handoff: views eco-views rev1-views grade150-views grade150lp-views grade150c-vi
 # The capacitance of the decap cells and of the cells' own static load between the rails, by AC
 # simulation of the kit's cell netlists, which the design plan's decap figure rests on
 .PHONY: decap-capacitance
+# DECAP_NETLIST can name another part's routed netlist, such as the compact part's.
+DECAP_NETLIST ?= $(FINAL)/$(TOP).v
 decap-capacitance:
-	python3 scripts/decap_capacitance.py --build build/decap --netlist $(FINAL)/$(TOP).v
+	python3 scripts/decap_capacitance.py --build build/decap --netlist $(DECAP_NETLIST)
 
 # The spare cell table, generated from the routed layout and the metal revision's lists of used spares and
 # cleared marks, and committed.
@@ -1041,3 +1043,8 @@ grade150c-table: grade150lp-outline grade150c-outline
 .PHONY: pin-table
 pin-table: views
 	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
+
+# The compact part's pin table, from its own abstract
+.PHONY: grade150c-pin-table
+grade150c-pin-table: $(C150)/views/$(TOP).lef
+	python3 scripts/pin_table.py $< doc/pins_150c.rst

@@ -6,8 +6,9 @@ Every finding below was shown with a failing case and is fixed in the plan and t
 Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second one, P1 from
 the project's own bench runs, M1 to M3 from the review of metal revision 1, and S1 to S3 of section
 Speed grade 150 from the review of that part, and P1 to P4 of section 150 MHz low-power part from the
-review of the power recovery plan. Each is covered by the bench run or layout run named in
-the last column. Bench runs are named by their plusargs.
+review of the power recovery plan, and C1 to C5 of section Compact part from the review of that
+part's plan. Each is covered by the bench run or layout run named in the last column. Bench runs
+are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +285,64 @@ files. They are separate from P1 of the first table.
        project figure by access count stands beside the check's. The 20% fall applies to both, and
        each macro's enables stay paired on one net.
      - Run record Power recovery (breakdown before and after, both figures)
+
+Compact part
+------------
+
+The compact part is the low-power part laid out anew in a 3:2 outline at 62% utilization (design
+plan, section Compact part). Findings C1 to C5 come from one review of that section, by reading,
+against the requirements, the release 1.4 plan, integration notes, floorplan, decap and grid scripts,
+utilization check, run records and the macro LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline was sized from 51.96% of 2,795,027 um2, the block's freeze netlist of 682,282 um2,
+       which the low-power part's check reads from the block's floorplan. The low-power part has
+       39,664 synthesized cells against 37,028, so its netlist with scan is about 715,700 to
+       746,400 um2, 63.4% to 64.7% of the planned 1,887 x 1,242 um core.
+     - high
+     - The outline is derived at 62% from the part's own synthesis with scan on the updated kit, the
+       die is held to 2,585,000 um2 from the upper estimate, and the region budget is redone from the
+       part's own unit areas.
+     - ``make grade150c-outline`` (735,861 um2, 1,962 x 1,308 um, 62.08%);
+       ``make grade150c-check-targets``; the sign-off's die area
+   * - C2
+     - The utilization check has a fixed 52% target and fails when the layout's outline differs from
+       the freeze floorplan's, so it fails either way on this part.
+     - medium
+     - The part has its own freeze floorplan and a 62% target in the check, and the plan lists the
+       checks that change for this outline.
+     - ``make grade150c-check-targets``, and the same check seen to fail on the block's freeze
+       floorplan (``G150_FREEZE_DEF``)
+   * - C3
+     - Decap scaled by the switched charge (about 1,047 pF) takes about 58% of the part's free sites,
+       while the plan's own method asks for about 0.7 nF. The decap stage holds 1,570 pF as a constant.
+     - medium
+     - About 0.7 nF from the method, as a setting of the decap stage per part.
+     - The part's decap report (674.7 pF) and ``make decap-capacitance`` on its netlist; the
+       sign-off's drop
+   * - C4
+     - Metal5 stripes across the spines leave the rails within about 8 um of each without vias to
+       TopMetal1 and take about 20% of the crossing's horizontal Metal5 tracks, for a drop that is
+       already far under its share.
+     - medium
+     - Metal5 over the macros only, as released.
+     - ``make grade150c-grid-figures``; the part's drop and current-density runs; the trial global
+       route at the crossing
+   * - C5
+     - The matcher's north-east corner, sized as a third of the crossing's width and half its height,
+       shrinks while every wire between the matcher's arms still passes through it, and its edges were
+       already the block's fullest.
+     - medium
+     - The corner keeps at least its released 204.6 x 304.6 um and its join blockage, and a trial
+       global route on the new outline comes before the region plan.
+     - The trial global route and the placement record's congestion at the corner (run record Compact
+       outline)

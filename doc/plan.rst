@@ -670,3 +670,127 @@ The level's figures are from its sign-off run (run record Power recovery).
      - 56.55 mW
      - 45.0 mW
      - 35.93 mW
+
+Compact part
+------------
+
+The compact part (``dundee_pur_150c``) is the low-power part laid out anew in a smaller outline, for a
+chip with less room. Function, RTL, clock, modes, constraints and port list are the low-power part's.
+Every pin stays on its edge and in its order along that edge, and the pins' positions are new. The
+die must be at most 2,585,000 um2. Every other limit is the low-power part's.
+
+The low-power part leaves room unused in the block's outline. Before the tree its west arm holds 23.4%
+cells, the router region 23.8% and the south arm 25.0%, against 59.1% at the centre, and about half of
+its free sites after routing hold decap sized for the 137.5 MHz part's charge.
+
+Outline
+~~~~~~~
+
+The outline is 3:2 from 62% utilization by the freeze rule, applied to the part's own netlist: the
+low-power RTL synthesized at 150 MHz on the updated kit, each flip-flop counted as its scan twin.
+That netlist has 735,861 um2 of cells, 7.9% more than the block's 682,282 um2 at freeze::
+
+   core area = (735,861 + 770,133) / 0.62 = 2,429,022 um2
+
+The smallest 3:2 die in whole microns whose core of whole rows and sites holds that area, with the
+block's 20 um core margins, is 1,962 x 1,308 um (2,566,296 um2). Its core is 1,921.44 x 1,262.52 um,
+4,003 sites by 334 rows (2,425,856 um2), and the netlist fills it to 62.08%. ``make grade150c-outline``
+derives the outline from the synthesized netlist, and the utilization check reads it back from the
+part's freeze floorplan. The settings of the floorplan and decap stages for this part are in
+``flow/part_150c.tcl``.
+
+Floorplan
+~~~~~~~~~
+
+The macro stacks keep their corners, orientation and 80 um channels, so the cross between them
+shrinks. The vertical spine is 475.4 um wide and the horizontal spine 514.5 um high, 1,344,300 um2 of
+room in all, against 663,600 um2 of placed cells outside the channels before the tree (49%).
+
+* The matcher's north-east corner of the centre joins its north and east arms, and every wire between
+  them passes through it. It keeps at least the released 204.6 x 304.6 um and its join blockage, where
+  the block's rule (a third of the spine's width, half its height) would give 158.5 x 257.3 um.
+* The centre shrinks, so the peak finder and peak list reach 255.7 um into the inner west arm, at 55%
+  of their region as in the block.
+* The router and the west arm share the rest of the horizontal spine in proportion to their areas.
+* Pins are placed on the same edges as before, within the spines, at four tracks' least spacing, and
+  then dealt out along each edge in the released order: 40 on the west and east edges each, 79 on
+  the north edge and 104 on the south edge.
+
+The region plan comes from the unit areas of the part's synthesis (``units.rpt`` of the floorplan
+stage). The fills before the tree are the trial placement's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cells at synthesis
+     - Room
+     - Fill at synthesis
+     - Fill before the tree
+   * - West
+     - ingress A, pair sequencer, binner
+     - 74,829 um2
+     - 186,874 um2
+     - 40.0%
+     - 42.7%
+   * - Router
+     - router
+     - 21,421 um2
+     - 53,495 um2
+     - 40.0%
+     - 43.0%
+   * - Centre
+     - peak finder, peak list
+     - 172,606 um2
+     - 313,828 um2
+     - 55.0%
+     - 59.0%
+   * - Matcher
+     - matcher
+     - 250,237 um2
+     - 529,193 um2
+     - 47.3%
+     - 51.7%
+   * - East
+     - ingress B
+     - 39,276 um2
+     - 83,061 um2
+     - 47.3%
+     - 54.0%
+   * - South
+     - result register, register port, test
+     - 53,470 um2
+     - 177,775 um2
+     - 30.1%
+     - 32.3%
+   * - Bank channels
+     - one bank each
+     - 30,818 to 31,456 um2
+     - 57,826 um2 each
+     - 53.3% to 54.4%
+     - 57.8% to 60.0%
+
+Bank 1's channel comes to 59.98% before the tree, the closest of any region to the 60% limit. The
+channels are the released ones and hold the same logic.
+
+Decap
+~~~~~
+
+We size the decap again from this part's charge by the method above. The low-power part draws
+35.93 mW at the workload, so a cycle takes ``35.93 mW / (1.2 V x 150 MHz) = 0.200 nC`` and the rails
+need about 1,660 pF for a 10% droop. The cells, the N-well and the macros give about 1,000 pF, so the
+decap adds about 0.7 nF. The decap stage reads its target from the part's settings, and spreads the
+decap by region as before. The part takes 674.7 pF in 13,635 ``decap_8`` and 10,663 ``decap_4``
+cells, and 254,938 free sites remain after decap, against 283,761 in the low-power part.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one on the new outline: Metal1 followpins, Metal5 stripes over the macros
+only and TopMetal1 stripes 4 um wide at a 75.6 um pitch over the whole core, which are the supply pins.
+A Metal5 stripe in a spine would leave the rails within about 8 um of it without vias to TopMetal1 and
+take horizontal tracks from the crossing. The chip must run its TopMetal2 straps across the block at a
+75.6 um pitch on each net, ``VDD`` from y = 40.0 um and ``VSS`` from y = 77.8 um. They cross the part's
+25 ``VDD`` and 26 ``VSS`` stripes at 425 and 416 feed points (``signoff/dundee_pur_150c.power.toml``,
+generated by ``flow/power_sources.py``).
