@@ -103,3 +103,9 @@ release_eco_1_4,70fe438,sign-off,0.77,,0.069,,0,791842,release 1.4 from a fresh 
 release_rev1_1_4,70fe438,sign-off,0.769,,0.069,,0,791842,release 1.4 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; DEF and netlist byte-equal to a rebuild of release 1.3's commit
 release_150_1_4,70fe438,sign-off,0.430,,0.072,,0,802077,release 1.4 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; second run (the first was stopped at 624 s to free memory); DEF and netlist byte-equal to a rebuild of release 1.3's commit
 release_150lp_1_4,70fe438,sign-off,0.556,,0.076,,0,842058,release 1.4 from a fresh clone; low-power part; SIGNOFF PASS --release; 31 checks; 35.93 mW; DEF and netlist byte-equal to the development build of 73c240c
+c150_place,7baab41,placement,0.33,0.00,,,,,compact part 1962 x 1308 um; region fills 32.3 to 60.0% (bank1 59.98%); ideal clocks
+c150_cts,7baab41,clock tree,0.483,0.000,0.100,,,834103,compact part
+c150_global_route,7baab41,global route,0.418,0.000,0.150,9,,836660,compact part; 9 gcell edges over the adjusted capacity in the final congestion report, 0 short of tracks; 913 hold buffers
+c150_route,7baab41,detailed route,,,,,0,,compact part; 0 violations after four passes; 0 antennas; 674.7 pF decap
+c150_signoff,7baab41,sign-off,0.446,,0.078,,0,836660,compact part; every check passed but the record (no row yet); 34.68 mW; 0.160% drop
+c150_signoff_record,d24e991,sign-off,0.446,,0.078,,0,836660,compact part; SIGNOFF PASS with --record; layout byte-equal to the development build

@@ -29,6 +29,21 @@ dundee_pur_150,setup_slack_ns,0.429925
 dundee_pur_150,synth_cells,37794
 dundee_pur_150,timed_endpoints,33392
 dundee_pur_150,wire_length_um,2.56587e+06
+dundee_pur_150c,bench_crossing_cycles,256
+dundee_pur_150c,bench_latency_cycles,560
+dundee_pur_150c,cell_area_um2,836660
+dundee_pur_150c,core_area_um2,2.42586e+06
+dundee_pur_150c,die_area_um2,2.5663e+06
+dundee_pur_150c,excepted_endpoints,9342
+dundee_pur_150c,exceptions,12
+dundee_pur_150c,hold_slack_ns,0.078067
+dundee_pur_150c,max_delays_ns,46.6667
+dundee_pur_150c,period_ns,6.6667
+dundee_pur_150c,power_mw,34.6777
+dundee_pur_150c,setup_slack_ns,0.445984
+dundee_pur_150c,synth_cells,39664
+dundee_pur_150c,timed_endpoints,35176
+dundee_pur_150c,wire_length_um,2.67292e+06
 dundee_pur_150lp,bench_crossing_cycles,256
 dundee_pur_150lp,bench_latency_cycles,560
 dundee_pur_150lp,cell_area_um2,842058

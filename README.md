@@ -5,7 +5,8 @@ pairs the hits of the two detector arms, histograms the pairs in z and time in e
 finds the 3x3 peaks of the histogram, keeps the highest `NPEAK` = 12 of them and matches them to the
 central tracker's vertices by greedy exclusive matching. It is one flat IHP SG13G2 block on a
 2,100 x 1,400 um outline that takes a new crossing every 256 cycles, clocked at 137.5 MHz, or at
-150 MHz in speed grade 150 and the low-power part.
+150 MHz in speed grade 150 and the low-power part. The compact part is the low-power part in a smaller
+1,962 x 1,308 um outline.
 
 ![Routed layout](doc/layout.png)
 
@@ -15,22 +16,24 @@ at the centre.*
 
 ## Targets and results
 
-| Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power |
-|---|---|---|---|---|---|---|
-| `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz |
-| Setup, slow corner, `func` | 0 ns | +0.860 ns | +0.770 ns | +0.769 ns | +0.430 ns | +0.556 ns |
-| Hold, worst corner | 0 ns | +0.074 ns | +0.069 ns | +0.069 ns | +0.072 ns | +0.076 ns |
-| Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
-| Outline, pins, pin order | 2,940,000 um2, the baseline's pins | 2,100 x 1,400 um | unchanged | unchanged | unchanged | unchanged |
-| Static IR drop | 1% (of 3% per rail) | 0.163% | 0.174% | 0.174% | 0.177% | 0.144% |
-| Grid current density | the kit's DC limits | 21.8% of the limit | 22.5% | 22.5% | 22.7% | 22.7% |
-| Power at the sign-off workload | recorded (45.0 mW for the low-power part) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
+| Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power | Compact |
+|---|---|---|---|---|---|---|---|
+| `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz | 150 MHz |
+| Setup, slow corner, `func` | 0 ns | +0.860 ns | +0.770 ns | +0.769 ns | +0.430 ns | +0.556 ns | +0.446 ns |
+| Hold, worst corner | 0 ns | +0.074 ns | +0.069 ns | +0.069 ns | +0.072 ns | +0.076 ns | +0.078 ns |
+| Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
+| Outline, pins, pin order | 2,940,000 um2 (compact 2,585,000), the baseline's pins | 2,100 x 1,400 um | unchanged | unchanged | unchanged | unchanged | 1,962 x 1,308 um, same edges and order |
+| Static IR drop | 1% (of 3% per rail) | 0.163% | 0.174% | 0.174% | 0.177% | 0.144% | 0.160% |
+| Grid current density | the kit's DC limits | 21.8% of the limit | 22.5% | 22.5% | 22.7% | 22.7% | 22.4% |
+| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW | 34.68 mW |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
 The figures are from each part's release sign-off in the 1.4 release run at commit `70fe438`
 (run record Release 1.4, [runs/release_1_4.rst](runs/release_1_4.rst)), with the drop from the same
 runs and the current density from that run's `make signoff`. The four parts of release 1.3 gave the
-same figures as in 1.3, from layouts byte-equal to a rebuild of 1.3's commit `fc1f91a`.
+same figures as in 1.3, from layouts byte-equal to a rebuild of 1.3's commit `fc1f91a`. The compact
+part's figures are from its development sign-off with `--record` on the layout of `d24e991` and its
+`make current-density`, not from a release run.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
@@ -39,7 +42,18 @@ the grade by the power check, and its macros 71% under the grade's by access cou
 35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
 the breakdown, the attempts and the comparison with the grade.
 
+The compact part (`dundee_pur_150c`) is the low-power part laid out anew in a 3:2 outline derived at
+62% utilization from its own synthesized netlist with scan: 1,962 x 1,308 um, 12.7% under the block's
+outline, at 62.08%. The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
+gives the derivation, the trial placement and global route, and the comparison with the low-power part.
+
 ## Status
+
+The compact part has `SIGNOFF PASS` from `signoff/dundee_pur_150c.toml` on the layout of `d24e991`, and
+every project check of the low-power part passed on it, with the utilization check at 62% of its own
+floorplan and its own grid figures. The five released layouts rebuild byte-equal with the changed
+floorplan and decap scripts. Release 1.5, the release run of all six parts from a fresh clone with
+`signoff run --release` and `make handoff`, is open, so the compact part is not released yet.
 
 Version 1.4, from commit `70fe438`, is the latest release and adds the 150 MHz low-power part to the
 four parts of release 1.3. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for
@@ -72,26 +86,26 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It checks the generated functional constraints against their body, runs the sign-off command's source
-checks of the block, metal revision 1, speed grade 150 and the low-power part and the low-power banks'
-occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
+checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part and the
+low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
 sign-off in both modes and the equivalence of the placed netlist with the RTL (6 min 26 s on
 a clean clone at `03d62d2`, 15 cores, tools at 8 threads).
 
-`make signoff` builds the four released parts and the low-power part to GDS, signs each off under `build/signoff/` and runs
+`make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks (1 h 48 min with the sign-offs side by side in the 1.4 release run at
 `70fe438`, against 4 h 54 min one at a time in the 1.3 run). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
-`make handoff` collects the views of the five parts in `build/handoff`. Every `grade150-` target has a
-`grade150lp-` twin for the low-power part, which `make power-breakdown` compares with the grade. The functional constraints of both clocks are written from one body,
+`make handoff` collects the views of the six parts in `build/handoff`. Every `grade150-` target has a
+`grade150lp-` twin for the low-power part and a `grade150c-` twin for the compact part, which `make power-breakdown` compares with the grade. The functional constraints of both clocks are written from one body,
 `constraints/func.sdc.in`, whose core period is its only setting: edit the body and run `make func-sdc`. The test cases are
 regenerated with `python3 -m model.gen_cases`.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit, the open
 tools OpenROAD, OpenSTA, Yosys, Verilator and KLayout, and the tools in
 [tools/README.rst](tools/README.rst). Only a `SIGNOFF PASS` of `signoff run` with
-`signoff/dundee_pur.toml`, `dundee_pur_eco.toml`, `dundee_pur_rev1.toml`, `dundee_pur_150.toml` or
-`dundee_pur_150lp.toml` counts as signed off.
+`signoff/dundee_pur.toml`, `dundee_pur_eco.toml`, `dundee_pur_rev1.toml`, `dundee_pur_150.toml`,
+`dundee_pur_150lp.toml` or `dundee_pur_150c.toml` counts as signed off.
 
 ## Repository
 
