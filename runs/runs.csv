@@ -109,3 +109,4 @@ c150_global_route,7baab41,global route,0.418,0.000,0.150,9,,836660,compact part;
 c150_route,7baab41,detailed route,,,,,0,,compact part; 0 violations after four passes; 0 antennas; 674.7 pF decap
 c150_signoff,7baab41,sign-off,0.446,,0.078,,0,836660,compact part; every check passed but the record (no row yet); 34.68 mW; 0.160% drop
 c150_signoff_record,d24e991,sign-off,0.446,,0.078,,0,836660,compact part; SIGNOFF PASS with --record; layout byte-equal to the development build
+c150_xdrc,d24e991,sign-off,,,,,0,,compact part; extra rules and density once with --only drc; 1563 s; no marker of the main or extra rules; 11 minimum-density rules (the chip fill)
