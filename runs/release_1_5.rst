@@ -99,6 +99,9 @@ part's equal the development build of ``d24e991`` (``6db83c5d...``). The GDS fil
 their writing and are not compared. ``make grade150c-table`` on this run's sign-off folders wrote the
 committed table's figures unchanged, and ``make grade150c-image`` drew a picture byte-equal to
 ``doc/grade150c_layout.png``. ``make handoff`` wrote 66 views in six sets, from commit ``2a9e047``.
+The machine that made the run was later replaced, and the run's build folder went with it: this record
+and the six committed excerpts hold its results. A later release compares its layouts with
+the hashes above.
 
 Figures
 ~~~~~~~

@@ -4,7 +4,7 @@ Releases
 Each release is built from one commit on a fresh clone with an empty build folder. ``make signoff``
 rebuilds every part from the RTL to GDS and runs the project's checks, ``signoff run --release`` signs
 each part off with the locked limits compared, and ``make handoff`` writes the view sets. The run
-records Release 1.0 to Release 1.3 give each run in full. They give the runs' durations but not their
+records Release 1.0 to Release 1.5 give each run in full. They give the runs' durations but not their
 dates.
 
 The first release run of version 1.4, at ``13d872b``, passed every sign-off but failed one project check
@@ -18,6 +18,11 @@ by 0.1 ps and made no release; the release was made from ``70fe438`` (run record
      - Parts
      - Verdicts
      - ``make signoff``
+   * - 1.5
+     - ``2a9e047``
+     - baseline, ECO, metal revision 1, speed grade 150, 150 MHz low-power part, compact part
+     - ``SIGNOFF PASS`` with ``--release`` for all six, nothing pending
+     - 2 h 30 min
    * - 1.4
      - ``70fe438``
      - baseline, ECO, metal revision 1, speed grade 150, 150 MHz low-power part
@@ -44,10 +49,24 @@ by 0.1 ps and made no release; the release was made from ``70fe438`` (run record
      - ``SIGNOFF PASS`` with ``--release`` for both, nothing pending
      - 36 min
 
+Release 1.5
+-----------
+
+Version 1.5 is the latest release, from commit ``2a9e047``. It adds the compact part: the 150 MHz
+low-power part's function, RTL, clock, constraints and ports laid out anew in a 3:2 outline of
+1,962 x 1,308 um, derived at 62% utilization from its own synthesized netlist and 12.7% smaller than the
+block's outline (design plan, section Compact part; run record Compact outline). It draws 34.68 mW at
+the sign-off workload against the low-power part's 35.93 mW. The five parts of release 1.4 are
+unchanged: their final DEFs and netlists in the release run equal release 1.4's byte for byte, and
+their sign-off figures equal release 1.4's. ``make signoff`` built the six parts in 14 min and ran the
+six sign-offs three at a time beside the project checks, in 2 h 30 min from an empty build folder.
+``make handoff`` wrote 66 views in six sets. The run record Release 1.5 gives the run and its figures,
+and a release sign-off that was stopped for memory and run again.
+
 Release 1.4
 -----------
 
-Version 1.4 is the latest release, from commit ``70fe438``. It adds the 150 MHz low-power part, a
+Version 1.4, from commit ``70fe438``, added the 150 MHz low-power part, a
 drop-in for speed grade 150 with its function, clock, outline and pins, which draws 35.93 mW at the
 sign-off workload against the grade's 56.55 mW (run record Power recovery). The four parts of release
 1.3 are unchanged: their final DEFs and netlists in the release run equal a rebuild of ``fc1f91a`` byte
@@ -422,3 +441,6 @@ checked.
 * The outputs of the 1.1 and 1.2 release runs were lost with an earlier machine, so the 1.3 release
   run's byte comparison of the older layouts is against a rebuild of release 1.2's commit on the
   present machine (run record Release 1.3).
+* The outputs of the 1.5 release run were lost with the machine that made it. The run record Release
+  1.5 and the committed sign-off excerpts hold its results, and its layouts' hashes stand there for a
+  later comparison.

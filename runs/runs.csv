@@ -105,8 +105,14 @@ release_150_1_4,70fe438,sign-off,0.430,,0.072,,0,802077,release 1.4 from a fresh
 release_150lp_1_4,70fe438,sign-off,0.556,,0.076,,0,842058,release 1.4 from a fresh clone; low-power part; SIGNOFF PASS --release; 31 checks; 35.93 mW; DEF and netlist byte-equal to the development build of 73c240c
 c150_place,7baab41,placement,0.33,0.00,,,,,compact part 1962 x 1308 um; region fills 32.3 to 60.0% (bank1 59.98%); ideal clocks
 c150_cts,7baab41,clock tree,0.483,0.000,0.100,,,834103,compact part
-c150_global_route,7baab41,global route,0.418,0.000,0.150,9,,836660,compact part; 9 gcell edges over the adjusted capacity in the final congestion report, 0 short of tracks; 913 hold buffers
+c150_global_route,7baab41,global route,0.418,0.000,0.150,9,,836660,compact part; 9 gcell edges over the adjusted capacity in the final congestion report; 0 short of tracks; 913 hold buffers
 c150_route,7baab41,detailed route,,,,,0,,compact part; 0 violations after four passes; 0 antennas; 674.7 pF decap
 c150_signoff,7baab41,sign-off,0.446,,0.078,,0,836660,compact part; every check passed but the record (no row yet); 34.68 mW; 0.160% drop
 c150_signoff_record,d24e991,sign-off,0.446,,0.078,,0,836660,compact part; SIGNOFF PASS with --record; layout byte-equal to the development build
 c150_xdrc,d24e991,sign-off,,,,,0,,compact part; extra rules and density once with --only drc; 1563 s; no marker of the main or extra rules; 11 minimum-density rules (the chip fill)
+release_base_1_5,2a9e047,sign-off,0.86,,0.074,,0,769454,release 1.5 from a fresh clone; SIGNOFF PASS --release; 30 checks; 1466 s; DEF and netlist byte-equal to release 1.4's
+release_eco_1_5,2a9e047,sign-off,0.77,,0.069,,0,791842,release 1.5 from a fresh clone; SIGNOFF PASS --release; 31 checks; second run 1380 s (the first was stopped at 995 s for memory); DEF and netlist byte-equal to release 1.4's
+release_rev1_1_5,2a9e047,sign-off,0.769,,0.069,,0,791842,release 1.5 from a fresh clone; metal revision 1; SIGNOFF PASS --release; 31 checks; 1413 s; DEF and netlist byte-equal to release 1.4's
+release_150_1_5,2a9e047,sign-off,0.430,,0.072,,0,802077,release 1.5 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; 1558 s; DEF and netlist byte-equal to release 1.4's
+release_150lp_1_5,2a9e047,sign-off,0.556,,0.076,,0,842058,release 1.5 from a fresh clone; low-power part; SIGNOFF PASS --release; 31 checks; 1387 s; 35.93 mW; DEF and netlist byte-equal to release 1.4's
+release_150c_1_5,2a9e047,sign-off,0.446,,0.078,,0,836660,release 1.5 from a fresh clone; compact part; SIGNOFF PASS --release; 31 checks; 1211 s; 34.68 mW; DEF and netlist byte-equal to the development build of d24e991

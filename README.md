@@ -28,12 +28,11 @@ at the centre.*
 | Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW | 34.68 mW |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
-The figures are from each part's release sign-off in the 1.4 release run at commit `70fe438`
-(run record Release 1.4, [runs/release_1_4.rst](runs/release_1_4.rst)), with the drop from the same
-runs and the current density from that run's `make signoff`. The four parts of release 1.3 gave the
-same figures as in 1.3, from layouts byte-equal to a rebuild of 1.3's commit `fc1f91a`. The compact
-part's figures are from its development sign-off with `--record` on the layout of `d24e991` and its
-`make current-density`, not from a release run.
+The figures are from each part's release sign-off in the 1.5 release run at commit `2a9e047`
+(run record Release 1.5, [runs/release_1_5.rst](runs/release_1_5.rst)), with the drop from the same
+runs and the current density from that run's `make signoff`. The five parts of release 1.4 gave the
+same figures as in 1.4, from layouts byte-equal to release 1.4's, and the compact part the same as in
+its development sign-off.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
@@ -49,19 +48,13 @@ gives the derivation, the trial placement and global route, and the comparison w
 
 ## Status
 
-The compact part has `SIGNOFF PASS` from `signoff/dundee_pur_150c.toml` on the layout of `d24e991`, and
-every project check of the low-power part passed on it, with the utilization check at 62% of its own
-floorplan and its own grid figures. The five released layouts rebuild byte-equal with the changed
-floorplan and decap scripts. Release 1.5, the release run of all six parts from a fresh clone with
-`signoff run --release` and `make handoff`, is open, so the compact part is not released yet.
-
-Version 1.4, from commit `70fe438`, is the latest release and adds the 150 MHz low-power part to the
-four parts of release 1.3. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for
-all five parts and passed every project check, `signoff run --release` gave `SIGNOFF PASS` for each
-with nothing pending, and `make handoff` wrote the five view sets (55 views). A first 1.4 run, at
-`13d872b`, had failed one project check by 0.1 ps. [runs/releases.rst](runs/releases.rst) lists every
-release with its commit, verdicts and figures, and `runs/signoff*_excerpt.txt` hold the 1.4 release
-sign-offs' check lines.
+Version 1.5, from commit `2a9e047`, is the latest release and adds the compact part to the five parts
+of release 1.4. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for all six
+parts and passed every project check, the compact part's utilization check at 62% of its own floorplan
+and its own grid figures included; `signoff run --release` gave `SIGNOFF PASS` for each with nothing
+pending; and `make handoff` wrote the six view sets (66 views). The five layouts of release 1.4 rebuilt
+byte-equal. [runs/releases.rst](runs/releases.rst) lists every release with its commit, verdicts and
+figures, and `runs/signoff*_excerpt.txt` hold the 1.5 release sign-offs' check lines.
 
 Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
 notes list what sign-off did not check. Known weaknesses, given in full in the release history:
@@ -74,8 +67,11 @@ notes list what sign-off did not check. Known weaknesses, given in full in the r
   simulated in shift only, not in capture at 150 MHz.
 - The hand-off SDC of releases 1.0 to 1.2 moved up to 515 port paths by up to 58 ps, so a chip must
   take the present copy.
-- The 1.1 to 1.3 release outputs were lost with earlier machines, so the older layouts were compared
-  with a rebuild of `fc1f91a`.
+- The 1.1 to 1.3 and 1.5 release outputs were lost with the machines that made them; the records and
+  excerpts hold their results.
+- The compact part's global route left 9 gcell edges over the flow's adjusted capacity at two spots
+  (with tracks free; detailed routing clean), and its bank 1 channel holds 59.98% before the tree
+  against a 60% rule; no second layout was made there.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
   0.1 ps; that rests on two release runs.
 
@@ -92,8 +88,8 @@ sign-off in both modes and the equivalence of the placed netlist with the RTL (7
 a clean clone at `2a9e047`, 15 cores, tools at 8 threads).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
-the project's own checks (1 h 48 min with the sign-offs side by side in the 1.4 release run at
-`70fe438`, against 4 h 54 min one at a time in the 1.3 run). Single steps are
+the project's own checks (2 h 30 min for six parts, sign-offs three at a time, in the 1.5 release run at
+`2a9e047`; 1 h 48 min for five in the 1.4 run). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
 `make handoff` collects the views of the six parts in `build/handoff`. Every `grade150-` target has a
