@@ -60,7 +60,7 @@ Nothing is open in sign-off. The metal fill and density rules are the chip's, an
 notes list what sign-off did not check. Known weaknesses, given in full in the release history:
 
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
-- In the low-power part one mutant of the new logic survives the held bench as a listed miss (a stuck
+- In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
   read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
   the peak list and peak finder stay on ungated clocks.
 - Metal revision 1's two new flip-flops are outside the scan chains, and speed grade 150's scan was
@@ -73,7 +73,7 @@ notes list what sign-off did not check. Known weaknesses, given in full in the r
   (with tracks free; detailed routing clean), and its bank 1 channel holds 59.98% before the tree
   against a 60% rule; no second layout was made there.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
-  0.1 ps; that rests on two release runs.
+  0.1 ps; that rests on the release runs, the 1.5 run finding no difference above 0.00 ps.
 
 ## Build and test
 
