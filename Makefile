@@ -637,6 +637,7 @@ spare-decap-map: $(FINAL)/$(TOP).def
 ci:
 	$(MAKE) check-func-sdc
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) reg-reset-sim
 	$(MAKE) kit rc-corners rev1-source
 	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) grade150-source
@@ -690,6 +691,18 @@ counter-sim:
 	@! grep -q -e '^ERROR' -e '^%Error' $(VERIFY)/counter_sim.log
 	@grep -q '^BENCH PASS' $(VERIFY)/counter_sim.log
 
+# Register writes that meet a core reset: the reset falls at every core cycle from the request to past
+# reg_ack, short and long, and each write must read back as the reset rules of the interface say.
+# REG_RESET_PERIOD is the core clock's period in ns.
+REG_RESET_PERIOD ?= 7.2727
+.PHONY: reg-reset-sim
+reg-reset-sim:
+	@mkdir -p $(VERIFY)
+	$(call SIMULATE,reg_reset_tb) tests/reg_reset_tb.sv $(RTL_FILES) $(CELL_MODELS) +core_period=$(REG_RESET_PERIOD) \
+	    > $(VERIFY)/reg_reset_sim.log 2>&1 || { tail -30 $(VERIFY)/reg_reset_sim.log; exit 1; }
+	@grep -e '^ERROR' -e '^REGRESET' $(VERIFY)/reg_reset_sim.log | head -25
+	@grep -q '^REGRESET PASS' $(VERIFY)/reg_reset_sim.log
+
 # Every check runs, and the target fails if any of them fails.
 check-targets:
 	@status=0; \
@@ -725,8 +738,8 @@ REV1_SIGNOFF_OUT ?= build/signoff/rev1
 # The block's checks run on the grade in its own make, where they find the grade's layout, RTL and kit. The
 # list-full check runs on the grade's RTL and bench. Every layout and netlist of the grade must be free of
 # banned cells, and the hand-off SDC must time the routed grade as the project's constraints do.
-G150_CHECKS := $(addprefix $(GRADE_NAME)-,check-targets scan-sim xprop-sim counter-sim flag-sim antenna-strict banned-cells \
-    handoff-sdc) equivalence-$(GRADE_NAME)
+G150_CHECKS := $(addprefix $(GRADE_NAME)-,check-targets scan-sim xprop-sim counter-sim flag-sim reg-reset-sim antenna-strict \
+    banned-cells handoff-sdc) equivalence-$(GRADE_NAME)
 G150_SIGNOFF_OUT ?= build/signoff/g$(GRADE)
 .PHONY: $(G150_CHECKS)
 
@@ -750,7 +763,7 @@ grade150c-grid-figures: $(C150)/final/$(TOP).def
 	python3 scripts/check_grid_figures.py --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
 	    $(or $(GRID_FIGURES_DEF),$(C150)/final/$(TOP).def)
 
-PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim antenna-strict eco-check eco-scan-sim check-models \
+PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim reg-reset-sim antenna-strict eco-check eco-scan-sim check-models \
     scan-enable-timing current-density $(REV1_CHECKS) $(G150_CHECKS) $(LP150_CHECKS) $(C150_CHECKS) grid-check
 project-checks: $(PROJECT_CHECKS)
 
@@ -840,6 +853,9 @@ $(addprefix $(GRADE_NAME)-,scan-sim xprop-sim antenna-strict): $(GRADE_NAME)-%: 
 
 $(GRADE_NAME)-counter-sim: $(G150)/design.json
 	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(G150_RTL)" BENCH_DIR=$(G150_SRC)/tb VERIFY=$(G150)/verify
+
+$(GRADE_NAME)-reg-reset-sim: $(G150)/design.json
+	$(MAKE) --no-print-directory reg-reset-sim RTL_FILES="$(G150_RTL)" VERIFY=$(G150)/verify REG_RESET_PERIOD=$(G150_CORE_PERIOD)
 
 $(GRADE_NAME)-flag-sim: $(G150)/design.json
 	@mkdir -p $(G150)/verify

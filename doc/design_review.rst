@@ -45,9 +45,12 @@ are named by their plusargs.
      - Core reset while a read's acknowledge is in the synchronizer: ``reg_ack`` rises with wrong data.
        Register-clock reset during a write: the core samples a cleared address.
      - high
-     - The crossing's holding registers have no reset. The front end drops its request level as soon
-       as it sees the acknowledge. The interface note states each reset's outcome.
-     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset, a core reset in a readout)
+     - The crossing's holding registers have no reset. A core reset also clears the front end's
+       acknowledge synchronizer at once and releases it on ``clk_reg``, so an acknowledge raised before
+       the reset never reaches ``reg_ack`` and the access is performed again after the reset. One clock
+       gate clocks ``reg_ack`` and ``reg_rdata`` together, and the front end's state follows ``reg_ack``.
+       The interface specification states each reset's outcome.
+     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset, a core reset in a readout; no ``reg_ack`` may rise at a ``clk_reg`` edge that sees the core in reset); ``make reg-reset-sim`` (writes of every setting and ``COMMIT`` with a core reset at each core cycle from 0 to 20 after the request, 2 to 8 and 120 cycles long, read back after the reset)
    * - R5
      - The greedy step as a tree over 2 x 16 distances takes about 8.5 ns at the slow corner.
      - high

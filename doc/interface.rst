@@ -513,9 +513,9 @@ A reset of one domain alone:
   waits and is performed once the core is out of reset.
 * ``rst_reg_n`` returns the register port to idle with ``reg_ack`` low. Counting as edge 1 the first
   rising edge of ``clk_reg`` at which ``rst_reg_n`` is high, the port leaves reset at edge 2 and waits
-  at edges 3 to 5 for its acknowledge synchronizer to settle, so it takes a request at edge 6 at the
+  at edges 3 to 6 for its acknowledge synchronizer to settle, so it takes a request at edge 7 at the
   earliest. An acknowledge rises at the third edge after the one that takes its request at the
-  earliest, so no ``reg_ack`` rises before edge 9. An access that the core has
+  earliest, so no ``reg_ack`` rises before edge 10. An access that the core has
   already taken completes in the core with its own address and data. The port takes no new request
   until the core's acknowledge of that access has fallen.
 

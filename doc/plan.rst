@@ -201,11 +201,23 @@ The front end on ``clk_reg`` captures address, direction and write data into hol
 it sees ``reg_req`` high while idle, and raises its request level. The core sees the level through a
 two-flop synchronizer, performs the access, puts read data into a holding register and raises its
 acknowledge level. The front end sees the acknowledge through another synchronizer, loads
-``reg_rdata``, raises ``reg_ack`` and drops its request level at once, then waits for the acknowledge
-to fall and for ``reg_req`` to fall before it returns to idle. The holding registers have no reset, so a
-reset of either side cannot change a value that the other side is sampling. This gives the reset
-outcomes of the interface note: a core reset before the port has seen the acknowledge leaves the
-request level high, so the core performs the access again after its reset.
+``reg_rdata`` and raises ``reg_ack`` at the same edge, drops its request level at the next edge, then
+waits for ``reg_req`` to fall and for the acknowledge to be seen low before it returns to idle. The
+holding registers have no reset, so a reset of either side cannot change a value that the other side
+is sampling.
+
+A core reset clears the core's acknowledge, and it also clears the front end's acknowledge synchronizer
+at once, through a reset synchronizer on ``clk_reg`` that releases it two ``clk_reg`` edges after
+``rst_core_n`` rises. An acknowledge raised before the reset therefore never reaches ``reg_ack``, and
+after the release the synchronizer shows only the acknowledge of an access performed after the reset,
+whose read data is then stable. The cleared acknowledge can fall at any moment against ``clk_reg``, so
+each use of it has a single element to sample it: the latch of the clock gate that clocks ``reg_ack``
+and ``reg_rdata`` together, and one flip-flop that tells the front end the acknowledge is low. The
+front end's state and request level follow ``reg_ack``, so no reset instant can leave them disagreeing.
+This gives the reset outcomes of the interface specification: an access that ``reg_ack`` acknowledged
+before a core reset completes with the value read before it; a core reset before ``reg_ack`` rises
+leaves the request level high, and the core performs the access after its reset, in the first cycles
+of the sweep, and acknowledges it then.
 
 Memories and bin mapping
 ------------------------

@@ -58,6 +58,7 @@ module dundee_pur
   // RESETS
   logic core_rst_n;
   logic reg_rst_n;
+  logic core_rst_reg_n;
 
   // ACTIVE SETTINGS
   logic [47:0] offset_a;
@@ -166,6 +167,14 @@ module dundee_pur
     .rst_n      (rst_reg_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_rst_n)
+  );
+
+  // The core reset as the register port's clk_reg side sees it: asserted with the pin, released on clk_reg
+  pur_reset_sync u_reset_core_reg (
+    .clk        (clk_reg),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_reg_n)
   );
 
   // ==== HIT INGRESS ====
@@ -459,6 +468,7 @@ module dundee_pur
     .rst_core_n              (core_rst_n),
     .clk_reg                 (clk_reg),
     .rst_reg_n               (reg_rst_n),
+    .rst_core_reg_n          (core_rst_reg_n),
     .scan_en                 (scan_en),
     .reg_req                 (reg_req),
     .reg_wr                  (reg_wr),

@@ -6,6 +6,7 @@ module pur_regs
   input  logic        rst_core_n,
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_core_reg_n,       // the core reset, released on clk_reg
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -83,7 +84,11 @@ module pur_regs
 
   port_state_t port_state;
   logic        request_level;        // to the core, through u_request_sync
+  logic        ack_rst_n;
   logic        ack_seen;
+  logic        ack_low;
+  logic        edge_enable;
+  logic        clk_edge;
   logic        hold_wr;              // held for the core, no reset
   logic [5:0]  hold_addr;
   logic [15:0] hold_wdata;
@@ -137,14 +142,26 @@ module pur_regs
 
   // ==== REGISTER CLOCK ====
 
-  // Reset leaves the port in PORT_WAKE and PORT_SETTLE until u_ack_sync holds a sampled value, so that an
+  // A core reset clears the acknowledge synchronizer at once, so that an acknowledge raised before the
+  // reset never reaches the port, and releases it on clk_reg, after which it sees only an acknowledge
+  // of an access performed after the reset. That cleared acknowledge changes at any moment, so each use
+  // of it has one element of its own to sample it: the latch of u_edge_gate for reg_ack and reg_rdata,
+  // and ack_low for the return to idle. Every other flip-flop of the port follows reg_ack.
+  assign ack_rst_n = rst_reg_n && rst_core_reg_n;
+
+  pur_sync u_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (ack_rst_n),
+    .d     (core_ack),
+    .q     (ack_seen)
+  );
+
+  // Reset leaves the port in PORT_WAKE and PORT_SETTLE until ack_low holds a sampled value, so that an
   // access which the core took before the reset is seen to finish before a new one is taken.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       port_state <= PORT_WAKE;
       request_level <= 1'b0;
-      edge_ack <= 1'b0;
-      edge_rdata <= '0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -154,18 +171,13 @@ module pur_regs
           end
         end
         PORT_REQUEST: begin
-          if (ack_seen) begin
+          if (edge_ack) begin
             request_level <= 1'b0;
-            edge_ack <= 1'b1;
-            edge_rdata <= core_rdata;
             port_state <= PORT_RELEASE;
           end
         end
         PORT_RELEASE: begin
-          if (!reg_req) begin
-            edge_ack <= 1'b0;
-          end
-          if (!edge_ack && !ack_seen) begin
+          if (!edge_ack && ack_low) begin
             port_state <= PORT_IDLE;
           end
         end
@@ -179,6 +191,38 @@ module pur_regs
     end
   end
 
+  // The core's acknowledge seen low, from the second edge after the reset's release
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      ack_low <= 1'b0;
+    end else begin
+      ack_low <= !ack_seen && port_state != PORT_WAKE && port_state != PORT_SETTLE;
+    end
+  end
+
+  // reg_ack and reg_rdata change only at an edge of their gated clock: reg_ack rises with the read data
+  // when the acknowledge is seen, and falls at the first edge that sees reg_req low.
+  assign edge_enable = (port_state == PORT_REQUEST && !edge_ack && ack_seen) || (edge_ack && !reg_req);
+
+  pur_clock_gate u_edge_gate (
+    .clk         (clk_reg),
+    .enable      (edge_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_edge)
+  );
+
+  always_ff @(posedge clk_edge or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      edge_ack <= 1'b0;
+      edge_rdata <= '0;
+    end else begin
+      edge_ack <= !edge_ack;
+      if (!edge_ack) begin
+        edge_rdata <= core_rdata;
+      end
+    end
+  end
+
   // Request holding registers
   always_ff @(posedge clk_reg) begin
     if (port_state == PORT_IDLE && reg_req) begin
@@ -187,13 +231,6 @@ module pur_regs
       hold_wdata <= reg_wdata;
     end
   end
-
-  pur_sync u_ack_sync (
-    .clk   (clk_reg),
-    .rst_n (rst_reg_n),
-    .d     (core_ack),
-    .q     (ack_seen)
-  );
 
   assign reg_ack = edge_ack;
   assign reg_rdata = edge_rdata;

@@ -53,7 +53,7 @@ reason = "request and acknowledge levels of the register port's four-phase hands
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_wr", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.core_rdata"]
-reason = "held request and read data, sampled only once the synchronized request or acknowledge shows them stable"
+reason = "held request and read data, sampled only once the synchronized request or acknowledge shows them stable; a core reset clears the acknowledge synchronizer, which then shows only the acknowledge of an access performed after the reset"
 
 [[allow]]
 what = "latch"
