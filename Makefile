@@ -33,6 +33,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 
 SDC := constraints/func.sdc
+# The block keeps the pins of its releases: a new layout of it copies them from flow/block_pins.def,
+# written by scripts/released_pins.py from the floorplan of release 1.5.
+ifeq ($(BUILD),build/$(TOP))
+PIN_DEF_FILES ?= flow/block_pins.def
+endif
 # The files that the functional constraints read, and those that synthesis reads
 SDC_FILES ?= $(SDC)
 SYNTH_SDC_FILE ?= $(SDC)
@@ -271,37 +276,37 @@ $(REV1)/design.json: $(STAMPS)/rev1_source.sum
 	python3 scripts/revision_design.py $(REV1_SRC) $@
 rev1-source: $(REV1)/design.json
 
-# The patched RTL synthesized on the updated kit is the revision's reference for equivalence.
-$(STAMPS)/rev1_synth.sum: $(RTL_FILES) $(filter %rtl.patch,$(REV1_PATCHES)) tools/synth.tcl tools/check_log.sh $(SDC) $(KIT_ECO)/setRC.tcl
-$(REV1)/synth/$(TOP).v: $(STAMPS)/rev1_synth.sum $(REV1)/design.json
-	@mkdir -p $(REV1)/logs
-	SYNTH_DIR=$(REV1)/synth TECH_LEF=$(KIT_ECO)/lef/sg13g2_tech.lef SLOW_LIB=$(KIT_ECO)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) SYNTH_SDC=$(SDC) RTL_FILES="$(REV1_RTL)" $(SYNTHESIZE) > $(REV1)/logs/synth.log 2>&1 \
-	    || { tail -40 $(REV1)/logs/synth.log; exit 1; }
-	$(CHECK_LOG) $(REV1)/logs/synth.log
+# The revision's function laid out anew on the updated kit at 137.5 MHz, in a make of its own on the
+# revision's build folder, kit and RTL with the block's constraints, and with the kit-update part's pins, so
+# that it is a drop-in replacement of that part. Its kit is the updated kit with its max-RC wires for the
+# flow's estimates and extraction, as the speed grade's. The revision's earlier metal-only change of the
+# 1.1 updated-kit layout (flow/rev1.tcl and its checks) is no longer built; it runs at 2a9e047.
+REV1_KIT := $(REV1)/kit
+REV1_VARS = BUILD=$(REV1) PLATFORM_DIR=$(abspath $(REV1_KIT)) RTL_FILES="$(REV1_RTL)" PIN_DEF_FILES=$(REV1)/released_pins.def
+.PHONY: $(addprefix rev1-,kit synth place cts route final gds layout)
 
-# The change itself: spare cells of the routed 1.1 updated-kit layout rewired, with fill and decap in
-# place, and only the changed nets routed again
-REV1_ENV = RESULTS=$(REV1)/layout REPORTS=$(REV1)/reports FINAL=$(REV1)/final PLATFORM_DIR=$(KIT_ECO) \
-    SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LEFS="$(ECO_LEFS)" MODES="$(MODES)" CLOCK_TREE_BUILT=1
-.PHONY: rev1 rev1-gds
+$(STAMPS)/rev1_kit.sum: $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns_max.rules flow/scale_set_rc.py
+$(REV1_KIT)/setRC.tcl: $(STAMPS)/rev1_kit.sum
+	rm -rf $(REV1_KIT)
+	mkdir -p $(REV1_KIT)
+	ln -s $(abspath $(KIT_ECO))/lef $(abspath $(KIT_ECO))/lib $(REV1_KIT)/
+	ln -s $(abspath $(KIT_ECO))/rcx_patterns_max.rules $(REV1_KIT)/rcx_patterns.rules
+	ln -s $(LAYER_MAP) $(REV1_KIT)/sg13g2.map
+	python3 flow/scale_set_rc.py $(KIT_ECO)/setRC.tcl $@ 1.12
+rev1-kit: $(REV1_KIT)/setRC.tcl
 
-$(STAMPS)/rev1.sum: $(ECO)/final/$(TOP).def $(KIT_ECO)/setRC.tcl flow/load.tcl flow/reports.tcl flow/routing_layers.tcl \
-    flow/rev1.tcl flow/open_nets.tcl $(SDC) constraints/shift.sdc
-$(REV1)/final/$(TOP).def: $(STAMPS)/rev1.sum
-	@mkdir -p $(REV1)/layout $(REV1)/reports $(REV1)/logs
-	@echo rev1
-	$(REV1_ENV) IN_DB=$(ECO)/layout/11_fill.odb OPEN_NETS_CHECK="$(OPEN_NETS_CHECK)" $(LAYOUT) flow/rev1.tcl \
-	    > $(REV1)/logs/rev1.log 2>&1 || { tail -40 $(REV1)/logs/rev1.log; exit 1; }
-	$(REV1_ENV) DEF=$@ OPEN_NETS=$(REV1)/reports/final_open_nets.txt $(OPEN_NETS_CHECK) > $(REV1)/logs/final_open_nets.log 2>&1 \
-	    || { tail -25 $(REV1)/logs/final_open_nets.log; exit 1; }
-rev1: $(REV1)/final/$(TOP).def
+# The revision's own make sees none of these rules, so that it never turns to the ECO's stages with the
+# revision's settings.
+ifneq ($(BUILD),$(REV1))
+$(REV1)/released_pins.def: $(ECO)/final/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(STAMPS)/rev1_gds.sum: $(REV1)/final/$(TOP).def flow/gds.py
-$(REV1)/final/$(TOP).gds: $(STAMPS)/rev1_gds.sum
-	$(KLAYOUT) -rd def_file=$(REV1)/final/$(TOP).def -rd out=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
-	    -rd lef="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_LAYOUTS)" -r flow/gds.py > $(REV1)/logs/gds.log 2>&1 || { tail $(REV1)/logs/gds.log; exit 1; }
-rev1-gds: $(REV1)/final/$(TOP).gds $(REV1)/synth/$(TOP).v
+$(addprefix rev1-,synth place cts route final gds): rev1-%: $(REV1)/design.json $(REV1_KIT)/setRC.tcl $(REV1)/released_pins.def
+	$(MAKE) --no-print-directory $* $(REV1_VARS)
+rev1-layout: rev1-gds
+$(REV1)/final/$(TOP).gds $(REV1)/final/$(TOP).def $(REV1)/final/$(TOP).v $(REV1)/synth/$(TOP).v: rev1-layout ;
+endif
 
 # SPEED GRADE 150 AND ITS LOW-POWER LEVEL
 # The metal revision's function, with the grade's own timing patches from grade150/, laid out anew on the
@@ -725,12 +730,11 @@ antenna-strict: $(ANTENNA_GDS)
 # fails the target.
 SIGNOFF_OUT ?= build/signoff/full
 # THE METAL REVISION'S CHECKS
-# The floorplan and scan checks hold the used spares to the change's list and every other spare to its
-# ties; every cell of the 1.1 updated-kit layout must stay as it was; the four-state and counter checks run
-# on the patched RTL and bench.
-REV1_CHECKS := rev1-check-floorplan rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-eco-check equivalence-rev1 \
-    rev1-new-paths rev1-antenna-strict mask-changes
-REV1_USED_SPARES := $(REV1)/reports/spares_used.csv
+# The block's checks run on the revision's layout in its own make; the four-state, counter, list-full and
+# register-reset checks run on the patched RTL and bench. Its layout and netlists must be free of banned
+# cells.
+REV1_CHECKS := rev1-check-targets rev1-scan-sim rev1-xprop-sim rev1-counter-sim rev1-flag-sim rev1-reg-reset-sim \
+    rev1-banned-cells equivalence-rev1 rev1-antenna-strict
 REV1_SIGNOFF_OUT ?= build/signoff/rev1
 .PHONY: $(REV1_CHECKS)
 
@@ -768,19 +772,26 @@ PROJECT_CHECKS ?= check-targets scan-sim xprop-sim counter-sim reg-reset-sim ant
 project-checks: $(PROJECT_CHECKS)
 
 
-rev1-check-floorplan: $(REV1)/final/$(TOP).def
-	ROUTED=1 USED_SPARES=$(or $(USED_SPARES),$(REV1_USED_SPARES)) DEF=$(REV1)/final/$(TOP).def LEFS="$(ECO_LEFS)" \
-	    $(OPENROAD) scripts/check_floorplan.tcl
+rev1-check-targets: rev1-cts $(RESULTS)/1_floorplan.odb
+	@status=0; \
+	FREEZE_DEF=$(RESULTS)/1_floorplan.def DEF=$(REV1)/layout/7_place.def LEFS="$(LEFS)" \
+	    $(OPENROAD) scripts/check_utilization.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(REV1_VARS) || status=1; \
+	CLOCK_DB=$(REV1)/layout/8_cts.odb PLATFORM_DIR=$(abspath $(REV1_KIT)) SLOW_LIBS="$(ECO_SLOW_LIBS)" SDC=$(SDC) \
+	    RESULTS=$(REV1)/layout REPORTS=$(REV1)/reports $(LAYOUT) scripts/check_port_clocks.tcl || status=1; \
+	exit $$status
 
-rev1-scan-sim: $(REV1)/final/$(TOP).def
-	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(REV1)/final/$(TOP).v VERIFY=$(REV1)/verify \
-	    USED_SPARES=$(REV1_USED_SPARES)
+rev1-scan-sim: rev1-layout
+	$(MAKE) --no-print-directory scan-sim $(REV1_VARS)
 
 rev1-xprop-sim: $(REV1)/design.json
 	$(MAKE) --no-print-directory xprop-sim RTL_FILES="$(REV1_RTL)" VERIFY=$(REV1)/verify
 
 rev1-counter-sim: $(REV1)/design.json
 	$(MAKE) --no-print-directory counter-sim RTL_FILES="$(REV1_RTL)" BENCH_DIR=$(REV1_SRC)/tb VERIFY=$(REV1)/verify
+
+rev1-reg-reset-sim: $(REV1)/design.json
+	$(MAKE) --no-print-directory reg-reset-sim RTL_FILES="$(REV1_RTL)" VERIFY=$(REV1)/verify
 
 # The list-full rule, which the pins show only where a set happens to meet a clear: a check bound into the
 # register block on the registers run, whose clears are aimed at the flag's sets.
@@ -792,39 +803,13 @@ rev1-flag-sim: $(REV1)/design.json
 	@! grep -q -e '^ERROR' -e '^%Error' $(REV1)/verify/flag_sim.log
 	@grep -q '^BENCH PASS' $(REV1)/verify/flag_sim.log
 
-rev1-eco-check: $(REV1)/final/$(TOP).def
-	python3 scripts/check_eco.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
-	    --start $(ECO)/final/$(TOP).def --eco $(or $(REV1_DEF),$(REV1)/final/$(TOP).def) --all
+# BANNED_FILES can name a layout with a banned cell put in.
+rev1-banned-cells: rev1-layout
+	python3 scripts/check_banned.py --lef $(KIT_ECO)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	    $(or $(BANNED_FILES),$(REV1)/synth/$(TOP).v $(REV1)/layout/7_place.def $(REV1)/final/$(TOP).def $(REV1)/final/$(TOP).v)
 
-# The mask change list: the revision's GDS against the 1.1 updated-kit GDS layer by layer, with the masks
-# to remake. It fails where any layer but the interconnect differs. MASK_BASE and MASK_NEW can name
-# other layouts, such as a copy with a fault put in.
-MASK_BASE ?= $(ECO)/final/$(TOP).gds
-MASK_NEW ?= $(REV1)/final/$(TOP).gds
-mask-changes: $(REV1)/final/$(TOP).gds
-	@mkdir -p $(REV1)/reports
-	$(KLAYOUT) -r scripts/mask_changes.py -rd old=$(MASK_BASE) -rd new=$(MASK_NEW) \
-	    -rd report=$(REV1)/reports/mask_changes.rst
-
-# The wiring that the metal revision changed, over the cells and the spare groups; doc/rev1_change.png is
-# a copy of it.
-.PHONY: rev1-change-map
-rev1-change-map: $(REV1)/final/$(TOP).def
-	python3 scripts/change_map.py $(ECO)/final/$(TOP).def $(REV1)/final/$(TOP).def $(REV1_USED_SPARES) \
-	    $(REV1)/change_map.png $(KIT_ECO)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
-
-# Slack of every path through the change, in both modes at the slow and the fast corner, from the
-# revision's views' netlist and parasitics
-new_path_run = TIMING_LIBS="$(4)" NETLIST=$(REV1)/final/$(TOP).v SPEF=$(REV1_VIEWS)/$(TOP)_$(3).spef CORNER=$(2)_$(3) \
-	    MODE_SDC=constraints/$(2).sdc $(STA) scripts/new_path_slack.tcl > $(REV1)/new_paths/$(2)_$(3).log 2>&1 || status=1; \
-	grep -e '^setup' -e '^hold' -e '^NEW PATHS' $(REV1)/new_paths/$(2)_$(3).log | sed -n '1,4p;/worst/p;/NEW PATHS/p';
-rev1-new-paths: $(foreach c,slow fast,$(REV1_VIEWS)/$(TOP)_$(c).lib)
-	@mkdir -p $(REV1)/new_paths; status=0; \
-	$(call new_path_run,,func,slow,$(ECO_SLOW_LIBS)) \
-	$(call new_path_run,,func,fast,$(ECO_FAST_LIBS)) \
-	$(call new_path_run,,shift,slow,$(ECO_SLOW_LIBS)) \
-	$(call new_path_run,,shift,fast,$(ECO_FAST_LIBS)) \
-	exit $$status
+equivalence-rev1: rev1-place
+	$(MAKE) --no-print-directory equivalence $(REV1_VARS)
 
 rev1-antenna-strict: $(REV1)/final/$(TOP).gds
 	sh scripts/antenna_strict.sh $(REV1)/final/$(TOP).gds $(TOP) $(REV1)/verify/antenna
@@ -1026,12 +1011,10 @@ DECAP_NETLIST ?= $(FINAL)/$(TOP).v
 decap-capacitance:
 	python3 scripts/decap_capacitance.py --build build/decap --netlist $(DECAP_NETLIST)
 
-# The spare cell table, generated from the routed layout and the metal revision's lists of used spares and
-# cleared marks, and committed.
+# The spare cell table, generated from the routed layout and committed.
 .PHONY: spare-table
-spare-table: $(FINAL)/$(TOP).def $(REV1)/final/$(TOP).def
-	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst $(REV1_USED_SPARES) \
-	    $(REV1)/reports/marks_cleared.csv
+spare-table: $(FINAL)/$(TOP).def
+	python3 scripts/spare_table.py $(RESULTS)/1_floorplan.def $< doc/spares.rst
 
 # The table of the speed grade's run record, the 137.5 MHz revision against the grade, generated from both
 # sign-off runs and layouts, and committed.

@@ -29,13 +29,13 @@ rcx = "build/kit_eco/rcx_patterns_min.rules"
 [platform]
 lef = ["build/kit_eco/lef/sg13g2_tech.lef", "build/kit_eco/lef/sg13g2_stdcell.lef"]
 
-# METAL REVISION
-# Spare cells are rewired and only their nets and the nets they join are routed again, so every cell,
-# filler and decap keeps its master and place, and the ports, pins and outline stay as they are.
+# DROP-IN REPLACEMENT
+# The revision's function is laid out anew on every layer, with the ports, pins and outline of the
+# kit-update part.
 [frozen]
 start = "build/dundee_pur_eco/final/dundee_pur.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only revision on the spare cells of the release 1.1 updated-kit layout"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "metal revision 1's function laid out anew on the updated kit, a drop-in replacement of the kit-update part"
 
 [decks]
 extra_rules = false
