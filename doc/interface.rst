@@ -239,8 +239,10 @@ beat. The coordinates are in histogram bins with 2 fraction bits, computed by th
 same window settings as the crossing (see the commit register).
 
 ``vtx_ready`` is high only while the matcher holds a crossing's peak list and has not taken the end of
-that crossing's frame. It rises about 525 cycles after the crossing starts, so the source must hold its
-frames until then. With crossings back to back and each frame offered when its crossing starts, the
+that crossing's frame. It stays high for one cycle after the end is taken, so the beat behind the end is
+taken as well. It rises 527 cycles after the crossing starts, one cycle later for each held beat, and
+later still while the previous crossing's records are leaving, so the source must hold its frames until
+then. With crossings back to back and each frame offered when its crossing starts, the
 frames of three crossings (48 beats) wait upstream when the list is loaded.
 
 Beats are judged against the ``xid`` of the list that the matcher holds, with ``d = (vtx_xid - xid)``
@@ -334,8 +336,10 @@ crossing with no peak emits one record with ``empty`` set.
      - An arm had no accepted, well-formed frame for the crossing
 
 Records of successive crossings leave in crossing order. ``res_data`` keeps the last record while
-``res_valid`` is low, and ``RECORDS`` counts the cycles with ``res_valid`` high. Without bank contention the last record of a
-crossing leaves at most 640 cycles after its first hit, and one crossing can enter every 256 cycles.
+``res_valid`` is low, and is 0 from a core reset to the first record. ``RECORDS`` counts the cycles with
+``res_valid`` high. Without bank contention, and with the crossing's vertex frame offered without gaps
+from the cycle in which ``vtx_ready`` rises, the last record of a crossing leaves at most 640 cycles
+after its first hit, and one crossing can enter every 256 cycles.
 
 Register port
 -------------
@@ -344,8 +348,9 @@ The register port is a four-phase request and acknowledge on ``clk_reg``. The ma
 ``reg_addr``, ``reg_wr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until ``reg_ack``
 rises. ``reg_rdata`` is valid while ``reg_ack`` is high, and on a write it holds the register's value
 before the write. The master then drops ``reg_req``, and ``reg_ack`` falls at the first edge that sees
-``reg_req`` low. A new request may start once ``reg_ack`` is low. An access takes about 10
-``clk_reg`` cycles. Reads of unused addresses return 0, and writes to them or to read-only registers
+``reg_req`` low. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises at the third
+``clk_reg`` edge after the one that takes the request, unless a core reset falls before it (section
+Resets). Reads of unused addresses return 0, and writes to them or to read-only registers
 are ignored.
 
 Registers
@@ -367,10 +372,11 @@ Registers
    * - 0x01
      - ``STATUS``
      - RO, [3] W1C
-     - 0
+     - 1
      - [15:8] ``xid`` of the crossing that first used the last committed set, [3] ``list_full``, a
        crossing has filled its peak list (revision 1, 0 in release 1.1), [2] a commit is pending,
-       [1] a commit has been applied since reset, [0] the reset sweep is running
+       [1] a commit has been applied since reset, [0] the reset sweep is running, from the core reset
+       until the slot rules apply at cycle 258
    * - 0x02
      - ``COMMIT``
      - RW
@@ -441,7 +447,7 @@ Registers
      - ``PAIRS_OUT_OF_WINDOW``
      - RC
      - 0
-     - Pairs outside the z or time window
+     - Pairs outside the z or time window, in groups that issued
    * - 0x25
      - ``PAIRS_DROPPED``
      - RC
@@ -468,8 +474,8 @@ returns it. The crossings use an active set, which takes the whole shadow set at
 slot whose ``xid`` is ``N`` or newer (``(xid - N)`` modulo 256 below 128) after ``COMMIT`` is written,
 and keeps it until the next commit. A commit is judged at a slot start by the ``COMMIT`` value and
 pending state from before that cycle, so a ``COMMIT`` write in the same cycle waits for the next slot,
-while a shadow write in that cycle is part of the applied set. Offset registers read back bits [11:0]
-with the upper bits 0. The tracker converts its vertices with the same settings from the
+while a shadow write in that cycle is part of the applied set. Bits outside a register's listed fields
+read 0 and ignore writes. The tracker converts its vertices with the same settings from the
 same crossing. Software writes the shadow registers, then ``COMMIT`` with a crossing number far enough
 ahead to reach the core before that crossing starts. A shadow write that reaches the core while a commit
 is pending is part of the set that the commit applies. A second ``COMMIT`` replaces a pending one.
@@ -510,7 +516,9 @@ A reset of one domain alone:
   drops every crossing in flight and every held vertex beat, and holds ``vtx_ready`` and ``res_valid``
   low. No hit, vertex or register access is taken while the core is in reset. A register access that
   the port has already acknowledged completes with the value read before the reset. Any other access
-  waits and is performed once the core is out of reset.
+  waits and is performed once the core is out of reset, in the first cycles after the release, during
+  the sweep: at cycle 4, counting as above, so a waiting read of ``STATUS`` shows bit 0 set. Its
+  ``reg_ack`` follows, and no ``reg_ack`` rises at a ``clk_reg`` edge at which the core is in reset.
 * ``rst_reg_n`` returns the register port to idle with ``reg_ack`` low. Counting as edge 1 the first
   rising edge of ``clk_reg`` at which ``rst_reg_n`` is high, the port leaves reset at edge 2 and waits
   at edges 3 to 6 for its acknowledge synchronizer to settle, so it takes a request at edge 7 at the

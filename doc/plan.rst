@@ -65,7 +65,8 @@ The pipeline of one crossing, in slot cycles, is:
    * - about 522
      - Row 63 judged, list merged and moved to the hand-over register
    * - about 525
-     - Matcher loads the list, ``vtx_ready`` rises
+     - Matcher loads the list; ``vtx_ready`` rises at 527 (interface specification, section Vertex
+       frames)
    * - about 545
      - Last vertex beat of 16 taken, distances and candidates settled three cycles later
    * - about 560
