@@ -332,11 +332,12 @@ G150_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G15
 G150_SDC := constraints/func_150.sdc
 G150_FLOW_SDC := constraints/func_150_flow.sdc
 # The grade and the level take the released part's pins as they stand. The compact part takes its outline,
-# matcher corner and decap target from its settings file, places its pins anew on the same edges and puts
-# them in the released part's order along each edge.
+# matcher corner and decap target from its settings file, and its own released pins from
+# flow/compact_pins.def, written by scripts/released_pins.py from its floorplan of release 1.5, which
+# placed them on the same edges in the released part's order (flow/pin_order.tcl, PIN_ORDER_FILES).
 grade_PINS_150 = PIN_DEF_FILES=$(G150)/released_pins.def
 grade_PINS_150lp = $(grade_PINS_150)
-grade_PINS_150c = PIN_ORDER_FILES=$(G150)/released_pins.def PART_SETTINGS=flow/part_150c.tcl
+grade_PINS_150c = PIN_DEF_FILES=flow/compact_pins.def PART_SETTINGS=flow/part_150c.tcl
 G150_VARS = BUILD=$(G150) PLATFORM_DIR=$(abspath $(G150_KIT)) RTL_FILES="$(G150_RTL)" SDC=$(G150_FLOW_SDC) $(grade_PINS_$(GRADE)) \
     SDC_FILES="$(G150_FLOW_SDC) $(G150_SDC)" SYNTH_SDC_FILE=$(G150_SDC)
 G150_LEFS := $(ECO_LEFS)
