@@ -334,15 +334,16 @@ register lies within about 100 um of a group, so that a change's new wires stay 
   reaches a disc of 100 um radius (31,400 um2), and discs overlap at about 83% efficiency, so at least
   about 76 groups are needed. The flow places 64 groups by k-means over the registers' places after
   global placement, which puts them where logic is dense, and adds a group on the register that reaches
-  most of those still out of reach until none is left. This gave 83 groups.
+  most of those still out of reach until none is left. The present layout has 81 groups (spare cell
+  table).
 * The logic budget sets the size of a group. At 34,466 logic cells, 2% allows 689 spare gates, about 8
   a group. A group holds what a change of a few gates needs: ``nand2_1``, ``nor2_1``, an AND-OR
   (``a21oi_1``) in even groups or an OR-AND (``o21ai_1``) in odd ones, ``mux2_1``, ``inv_2``, ``buf_2``
-  and two ``sdfrbpq_1``. 83 groups then hold 664 spare gates, 1.9% of the logic cells.
+  and two ``sdfrbpq_1``. 81 groups then hold 648 spare gates, 1.9% of the logic cells.
 * The kit has no scan flip-flop without a reset. A spare flip-flop with ``RESET_B`` left on its tie-high
   cell is one without a reset, and one whose ``RESET_B`` is moved to a reset net is one with it.
 * Every input is tied through tie cells of the group's own, each loaded with at most 8 pins, the
-  kit's fanout limit: four tie cells a group, 332 in all. Outputs stay open.
+  kit's fanout limit: four tie cells a group, 324 in all. Outputs stay open.
 * Every master is one that the kit update keeps, so the ECO leaves the spares as they are. No
   four-input multiplexer, delay cell or drive-1 buffer or inverter is used.
 * Spare flip-flops take ``D``, ``SCD``, ``SCE`` and ``CLK`` from a tie-low cell. They are in no chain and
@@ -419,53 +420,27 @@ baseline's corners take the installed kit's.
 Metal revision 1
 ----------------
 
-Metal revision 1 follows release 1.1. It keeps every base layer of the 1.1 updated-kit layout and
-changes only interconnect, so that running data can show whether a peak list of ``NPEAK`` = 12 limits
-the resolver and software can tell the versions apart. The interface specification gives the function:
-``STATUS[3]`` (``list_full``) is set in the cycle after a full list is loaded into the hand-over
+Metal revision 1 follows release 1.1, so that running data can show whether a peak list of ``NPEAK`` =
+12 limits the resolver and software can tell the versions apart. The interface specification gives the
+function: ``STATUS[3]`` (``list_full``) is set in the cycle after a full list is loaded into the hand-over
 register and cleared by writing one to it, and ``REVISION`` at 0x03 reads 1. The frozen RTL, bench and
 scripts stay as they are. The revision's RTL, bench and model changes are the patches in ``eco/rev1``,
 which ``make rev1-source`` applies to a copy under ``build/dundee_pur_rev1/src`` with a design file of
-its own.
+its own. The patches set the flag from a register behind the hand-over strobe, off the merge path, and
+decode ``STATUS`` and ``REVISION`` in the register block's read multiplexer.
 
-The change uses 25 spare cells in 8 groups, each piece in the group nearest the nets it joins:
-
-* A ``buf_2`` of group 47 takes ``u_peaklist.sorted_last``, the hand-over strobe, near its register, so
-  that the strobe's own net gains one short branch. The first flip-flop of group 60 delays it by one
-  cycle.
-* Groups 65 and 50 sit over the lowest rank's height bits (``list_peaks[227:220]``, register outputs off
-  the merge path). Two NOR-NAND trees and a multiplexer form their OR, and a second multiplexer ANDs it
-  with the delayed strobe into the set signal.
-* Groups 00, 75, 35 and 24, beside the register block, decode a core-side access to ``STATUS`` and to
-  0x03 from the held address and the access strobe, and the write of data bit 3 from the held write
-  flag and data. Two multiplexers feed bits 3 and 0 of the read data register: the flag on a
-  ``STATUS`` read and a 1 on a ``REVISION`` read. The 1.1 read value of both bits is 0 there.
-* In group 60 an AND-OR gate and an inverter form the next flag value, set or else kept unless
-  cleared, and the second flip-flop holds it.
-* Both flip-flops clock from ``clknet_leaf_1_clk_core``, an ungated ``clk_core`` leaf between the peak
-  unit and the register block that drives only the settings clock gate and so has room for two more
-  sinks within the fanout limit of 8. The leaves at the strobe's register and at the register block
-  already drive 8. Their resets join a buffered branch of the synchronized core reset.
-
-The choice of leaf makes the flag's register clock about 0.55 ns early against the read data register
-in shift mode, and the register clock's tree arrives about 0.55 ns before the core clock's there too.
-Hold is therefore met with routing and one spare buffer: address bits 0 and 1 are taken after the hold
-buffers that the 1.1 repair put on them, and the flag reaches the read multiplexer through the ``buf_2``
-of group 00. No cell is added, removed, moved or resized, fill and decap included, and only the 38 nets
-whose pins change and the 25 new ones are routed again.
-
-The two flip-flops stay out of the scan chains. Their ``SCE`` and ``SCD`` stay on their tie-low cell, and
-the chains keep their 1.1 lengths. Scan then cannot load or observe the flag and the delayed strobe,
-so the stuck-at faults of the two flip-flops and of the set, clear and read logic that only they
-observe go untested by scan. The functional bench covers them. Joining a chain would have rewired a
-chain in the dense centre and the register block for two bits.
+The revision was first a metal-only change of the 1.1 updated-kit layout on 25 spare cells (run record
+Metal revision 1). The register port's reset mend changes the base layers of every part, so the
+revision is laid out anew: the block's stages and constraints at 137.5 MHz, on the updated kit with max-RC
+wires for the flow's estimates as for speed grade 150, with the kit-update part's ports, pins, pin order
+and outline, so that it is a drop-in replacement of that part. Its two flag flip-flops are scanned like
+every other register.
 
 The revision has its own sign-off configuration, ``signoff/dundee_pur_rev1.toml``, with the same limits
 and the updated kit's corners with max and min RC. Its design file names the patched copy, so that the
 bench, gate simulation, coverage, mutants and the comparison with the RTL judge the revision's
-function. Its frozen table starts from the 1.1 updated-kit DEF and keeps the ports, pins, pin order,
-outline, placement and base layers. The mask change list compares the revision's GDS with the 1.1
-updated-kit GDS layer by layer and fails if any layer but the interconnect differs.
+function. Its frozen table starts from the kit-update part's DEF and keeps the ports, pins, pin order and
+outline.
 
 Speed grade 150
 ---------------

@@ -1,6 +1,11 @@
 Metal revision 1: the change on the spare cells
 ================================================
 
+This record describes the metal-only change that made metal revision 1 from release 1.2 to release 1.5.
+It runs at ``2a9e047``. Since the register port's reset mend, which changes the base layers of every
+part, the revision is laid out anew (run record Register port and core reset), and the build no longer
+runs the change.
+
 Metal revision 1 adds the list-full flag (``STATUS[3]``) and the ``REVISION`` register on spare cells of
 the routed 1.1 updated-kit layout. ``make rev1`` runs ``flow/rev1.tcl`` on
 ``build/dundee_pur_eco/layout/11_fill.odb``, the database that the 1.1 updated-kit final DEF was written
@@ -12,8 +17,8 @@ figures below are from the stage at ``b7e4acc``.
 The change
 ----------
 
-25 spare cells in 8 groups take part (spare cell table). The design plan, section Metal revision 1,
-gives the logic and the reasons for each group.
+25 spare cells in 8 groups take part (the spare cell table of release 1.5). The section The logic and
+its groups below gives the logic and the reasons for each group.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +176,43 @@ lowest height of 32 or more needs 384 increments where a crossing makes at most 
 Not checked
 -----------
 
-* Scan does not reach the two new flip-flops or the logic that only they observe, as the design plan
-  states. The bench covers their function.
+* Scan does not reach the two new flip-flops or the logic that only they observe, as the section The
+  logic and its groups states. The bench covers their function.
 * Only paths through a new net are reported here. The block's other paths are judged by the
   revision's sign-off.
 * The hand-written mutants were run in a scratch copy and are not part of ``make``.
+
+The logic and its groups
+------------------------
+
+The change uses 25 spare cells in 8 groups, each piece in the group nearest the nets it joins:
+
+* A ``buf_2`` of group 47 takes ``u_peaklist.sorted_last``, the hand-over strobe, near its register, so
+  that the strobe's own net gains one short branch. The first flip-flop of group 60 delays it by one
+  cycle.
+* Groups 65 and 50 sit over the lowest rank's height bits (``list_peaks[227:220]``, register outputs off
+  the merge path). Two NOR-NAND trees and a multiplexer form their OR, and a second multiplexer ANDs it
+  with the delayed strobe into the set signal.
+* Groups 00, 75, 35 and 24, beside the register block, decode a core-side access to ``STATUS`` and to
+  0x03 from the held address and the access strobe, and the write of data bit 3 from the held write
+  flag and data. Two multiplexers feed bits 3 and 0 of the read data register: the flag on a
+  ``STATUS`` read and a 1 on a ``REVISION`` read. The 1.1 read value of both bits is 0 there.
+* In group 60 an AND-OR gate and an inverter form the next flag value, set or else kept unless
+  cleared, and the second flip-flop holds it.
+* Both flip-flops clock from ``clknet_leaf_1_clk_core``, an ungated ``clk_core`` leaf between the peak
+  unit and the register block that drives only the settings clock gate and so has room for two more
+  sinks within the fanout limit of 8. The leaves at the strobe's register and at the register block
+  already drive 8. Their resets join a buffered branch of the synchronized core reset.
+
+The choice of leaf makes the flag's register clock about 0.55 ns early against the read data register
+in shift mode, and the register clock's tree arrives about 0.55 ns before the core clock's there too.
+Hold is therefore met with routing and one spare buffer: address bits 0 and 1 are taken after the hold
+buffers that the 1.1 repair put on them, and the flag reaches the read multiplexer through the ``buf_2``
+of group 00. No cell is added, removed, moved or resized, fill and decap included, and only the 38 nets
+whose pins change and the 25 new ones are routed again.
+
+The two flip-flops stay out of the scan chains. Their ``SCE`` and ``SCD`` stay on their tie-low cell, and
+the chains keep their 1.1 lengths. Scan then cannot load or observe the flag and the delayed strobe,
+so the stuck-at faults of the two flip-flops and of the set, clear and read logic that only they
+observe go untested by scan. The functional bench covers them. Joining a chain would have rewired a
+chain in the dense centre and the register block for two bits.

@@ -17,7 +17,9 @@ Caught by added tests
      - Test that now catches it
    * - ``u_regs.core_ack`` loses its reset
      - ``test=resets``: 48 core resets 4 to 9 cycles after a read's request. An acknowledge seen
-       during a core reset must arrive by the second ``clk_reg`` edge
+       during a core reset had to arrive by the second ``clk_reg`` edge. Since the register port's
+       reset mend no acknowledge may rise in a core reset, the mutant can change no output, and it
+       survives (run record Register port and core reset)
    * - ``u_regs.ack_seen`` stuck at 1 for ``edge_rdata``
      - The bench checks that ``reg_rdata`` changes only as ``reg_ack`` rises
    * - ``u_bank1.ro_read`` stuck at 1
