@@ -116,3 +116,14 @@ release_rev1_1_5,2a9e047,sign-off,0.769,,0.069,,0,791842,release 1.5 from a fres
 release_150_1_5,2a9e047,sign-off,0.430,,0.072,,0,802077,release 1.5 from a fresh clone; speed grade 150; SIGNOFF PASS --release; 31 checks; 1558 s; DEF and netlist byte-equal to release 1.4's
 release_150lp_1_5,2a9e047,sign-off,0.556,,0.076,,0,842058,release 1.5 from a fresh clone; low-power part; SIGNOFF PASS --release; 31 checks; 1387 s; 35.93 mW; DEF and netlist byte-equal to release 1.4's
 release_150c_1_5,2a9e047,sign-off,0.446,,0.078,,0,836660,release 1.5 from a fresh clone; compact part; SIGNOFF PASS --release; 31 checks; 1211 s; 34.68 mW; DEF and netlist byte-equal to the development build of d24e991
+regport_held_bench,0c327c9,simulation,,,,,,,held bench with no reg_ack in a core reset on the RTL of release 1.5; resets run FAIL with 20 errors (reads acknowledged 1 or 2 clk_reg edges into a core reset)
+regport_reset_test_before,0c327c9,simulation,,,,,,,register-reset test on the RTL of release 1.5; FAIL 112 errors in 210 trials (48 acknowledges in a core reset; 64 lost writes)
+regport_reset_test,cd03c48,simulation,,,,,,,register-reset test on the mended RTL; PASS 210 trials at 137.5 and 150 MHz; held bench PASS; a first version failed 420 late falls of reg_ack
+regport_pins_trial,cd03c48,floorplan,,,,,,,trial floorplan of the mended netlist; 239 of 263 pins moved from release 1.5's; flow/block_pins.def then keeps them
+mend_base,d195b86,sign-off,1.002,,0.081,,0,769101,mended register port; baseline laid out anew; SIGNOFF PASS with --record; 29 checks; 49.15 mW; drop 0.161%; current density 27.7%
+mend_eco,d195b86,sign-off,0.905,,0.074,,0,792548,kit-update ECO on the new baseline; SIGNOFF PASS with --record; 30 checks; 45844 of 45960 cells kept; 11182 banned replaced; 49.54 mW
+mend_rev1,d195b86,sign-off,1.173,,0.046,,0,802114,metal revision 1 laid out anew on the updated kit with the kit-update part's pins; SIGNOFF PASS with --record; 30 checks; 51.02 mW
+mend_150,d195b86,sign-off,0.492,,0.069,,0,802798,speed grade 150 laid out anew; SIGNOFF PASS with --record; 30 checks; 55.05 mW
+mend_150lp,d195b86,sign-off,0.614,,0.062,,0,839978,low-power part laid out anew; SIGNOFF PASS with --record; 30 checks; 35.54 mW
+mend_150c,d195b86,sign-off,0.548,,0.075,4,0,841110,compact part laid out anew; SIGNOFF PASS with --record; 30 checks; 35.28 mW; 62.13% at freeze; 4 gcell edges over the adjusted capacity in global route
+mend_150c_pins,8892ed8,sign-off,0.629,,0.071,2,0,838969,compact part laid out again with its release 1.5 pins (flow/compact_pins.def); SIGNOFF PASS with --record; 30 checks; 35.32 mW; drop 0.140%; 62.13% at freeze; 2 gcell edges over the adjusted capacity in global route

@@ -10,7 +10,7 @@ central tracker's vertices by greedy exclusive matching. It is one flat IHP SG13
 
 ![Routed layout](doc/layout.png)
 
-*The 137.5 MHz block routed at the final outline, from `make image` at `da01a2d`: the banks' SRAM
+*The 137.5 MHz block routed at the final outline, from `make image` at `d195b86`: the banks' SRAM
 stacks in the corners with their logic in the channels, the matcher in the north arm and the peak units
 at the centre.*
 
@@ -19,61 +19,75 @@ at the centre.*
 | Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power | Compact |
 |---|---|---|---|---|---|---|---|
 | `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz | 150 MHz |
-| Setup, slow corner, `func` | 0 ns | +0.860 ns | +0.770 ns | +0.769 ns | +0.430 ns | +0.556 ns | +0.446 ns |
-| Hold, worst corner | 0 ns | +0.074 ns | +0.069 ns | +0.069 ns | +0.072 ns | +0.076 ns | +0.078 ns |
+| Setup, slow corner, `func` | 0 ns | +1.002 ns | +0.905 ns | +1.173 ns | +0.492 ns | +0.614 ns | +0.629 ns |
+| Hold, worst corner | 0 ns | +0.081 ns | +0.074 ns | +0.046 ns | +0.069 ns | +0.062 ns | +0.071 ns |
 | Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
-| Outline, pins, pin order | 2,940,000 um2 (compact 2,585,000), the baseline's pins | 2,100 x 1,400 um | unchanged | unchanged | unchanged | unchanged | 1,962 x 1,308 um, same edges and order |
-| Static IR drop | 1% (of 3% per rail) | 0.163% | 0.174% | 0.174% | 0.177% | 0.144% | 0.160% |
-| Grid current density | the kit's DC limits | 21.8% of the limit | 22.5% | 22.5% | 22.7% | 22.7% | 22.4% |
-| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 50.02 mW | 50.43 mW | 50.44 mW | 56.55 mW | 35.93 mW | 34.68 mW |
+| Outline, pins, pin order | 2,940,000 um2 (compact 2,585,000), the baseline's pins | 2,100 x 1,400 um, release 1.5's pins | unchanged | unchanged | unchanged | unchanged | 1,962 x 1,308 um, release 1.5's pins |
+| Static IR drop | 1% (of 3% per rail) | 0.161% | 0.164% | 0.151% | 0.174% | 0.131% | 0.140% |
+| Grid current density | the kit's DC limits | 27.7% of the limit | 27.9% | 20.5% | 25.2% | 22.2% | 17.8% |
+| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 49.15 mW | 49.54 mW | 51.02 mW | 55.05 mW | 35.54 mW | 35.32 mW |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
-The figures are from each part's release sign-off in the 1.5 release run at commit `2a9e047`
-(run record Release 1.5, [runs/release_1_5.rst](runs/release_1_5.rst)), with the drop from the same
-runs and the current density from that run's `make signoff`. The five parts of release 1.4 gave the
-same figures as in 1.4, from layouts byte-equal to release 1.4's, and the compact part the same as in
-its development sign-off.
+The figures are from each part's sign-off in `make signoff` at commit `d195b86`, which laid out all six
+parts with the mended register port and recorded their figures, and for the compact part from its
+sign-off at `8892ed8`, laid out again with its release 1.5 pins (run record Register port and core
+reset, [runs/register_port_reset.rst](runs/register_port_reset.rst)); the current density is from
+`make current-density` on those layouts. Release 1.5's figures, from the RTL before the mend, are in
+[runs/releases.rst](runs/releases.rst).
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
-workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)): 36.5% under
-the grade by the power check, and its macros 71% under the grade's by access count (10.11 against
-35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
+workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)): 35.4% under
+the grade by the power check at `d195b86` (36.5% in release 1.5, whose macros were 71% under the
+grade's by access count, 10.11 against 35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
 the breakdown, the attempts and the comparison with the grade.
 
 The compact part (`dundee_pur_150c`) is the low-power part laid out anew in a 3:2 outline derived at
 62% utilization from its own synthesized netlist with scan: 1,962 x 1,308 um, 12.7% under the block's
-outline, at 62.08%. The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
+outline. The mended netlist fills it to 62.13% at freeze (62.08% in release 1.5). The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
 gives the derivation, the trial placement and global route, and the comparison with the low-power part.
 
 ## Status
 
-Version 1.5, from commit `2a9e047`, is the latest release and adds the compact part to the five parts
-of release 1.4. In its release run from a fresh clone, `make signoff` gave `SIGNOFF PASS` for all six
-parts and passed every project check, the compact part's utilization check at 62% of its own floorplan
-and its own grid figures included; `signoff run --release` gave `SIGNOFF PASS` for each with nothing
-pending; and `make handoff` wrote the six view sets (66 views). The five layouts of release 1.4 rebuilt
-byte-equal. [runs/releases.rst](runs/releases.rst) lists every release with its commit, verdicts and
-figures, and `runs/signoff*_excerpt.txt` hold the 1.5 release sign-offs' check lines.
+Version 1.5, from commit `2a9e047`, is the latest release. Since then the held bench lets no `reg_ack`
+rise at a `clk_reg` edge that sees the core in reset, and the register port meets it: a core reset now
+clears the port's acknowledge synchronizer, so an access that the reset cut is performed after it
+instead of being acknowledged and lost (run record Register port and core reset). The mend changes every
+part. In `make signoff` at `d195b86` the six parts were laid out anew (the ECO derived again from the new
+baseline, metal revision 1 laid out anew on the updated kit with the kit-update part's pins), each gave
+`SIGNOFF PASS` with its figures recorded in [runs/signoff.csv](runs/signoff.csv), and every project check
+passed, the register-reset test of every part included. The block keeps release 1.5's pins
+([flow/block_pins.def](flow/block_pins.def)), and so does the compact part
+([flow/compact_pins.def](flow/compact_pins.def)), which was laid out and signed off again with them at
+`8892ed8` (`SIGNOFF PASS`, every check of the part passed). These layouts are not a release: no release run from a
+fresh clone and no `signoff run --release` has been made of them. `runs/register_port_reset_signoff.txt`
+holds their check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
 Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
-notes list what sign-off did not check. Known weaknesses, given in full in the release history:
+notes list what sign-off did not check. Known weaknesses, given in full in the run records and the
+release history:
 
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
+- The mend leaves a survivor of the sign-off's mutant check in every part, `u_regs.core_ack` never
+  reset, which can change no output by the argument in the run record; it was not proved.
+- The acknowledge that a core reset clears is sampled for `reg_ack` and `reg_rdata` by one clock-gate
+  latch. A reset that falls within that latch's setup and hold window at a `clk_reg` edge can leave it
+  metastable; no analysis of its settling was made.
 - In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
   read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
   the peak list and peak finder stay on ungated clocks.
-- Metal revision 1's two new flip-flops are outside the scan chains, and speed grade 150's scan was
-  simulated in shift only, not in capture at 150 MHz.
+- Speed grade 150's scan was simulated in shift only, not in capture at 150 MHz. Metal revision 1's
+  flag flip-flops are now in the chains, so its test program differs from release 1.5's.
 - The hand-off SDC of releases 1.0 to 1.2 moved up to 515 port paths by up to 58 ps, so a chip must
   take the present copy.
 - The 1.1 to 1.3 and 1.5 release outputs were lost with the machines that made them; the records and
   excerpts hold their results.
-- The compact part's global route left 9 gcell edges over the flow's adjusted capacity at two spots
-  (with tracks free; detailed routing clean), and its bank 1 channel holds 59.98% before the tree
-  against a 60% rule; no second layout was made there.
+- The compact part's global route left 2 gcell edges over the flow's adjusted capacity (detailed
+  routing clean), and its bank channels hold 57.7% to 59.6% before the tree against a 60% rule.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
   0.1 ps; that rests on the release runs, the 1.5 run finding no difference above 0.00 ps.
+- Metal revision 1's metal-only change of the 1.1 updated-kit layout (`flow/rev1.tcl`) and its checks
+  are no longer built; they run at `2a9e047`.
 
 ## Build and test
 
@@ -82,14 +96,14 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It checks the generated functional constraints against their body, runs the sign-off command's source
-checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part and the
-low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
+checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part, the
+block's register-reset test and the low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
 sign-off in both modes and the equivalence of the placed netlist with the RTL (9 min 18 s on
 a clean clone at `4db8b2d` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
-the project's own checks (2 h 30 min for six parts, sign-offs three at a time, in the 1.5 release run at
-`2a9e047`; 1 h 48 min for five in the 1.4 run). Single steps are
+the project's own checks (2 h 6 min for six parts laid out anew, sign-offs three at a time, at `d195b86`;
+2 h 30 min in the 1.5 release run at `2a9e047`). Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
 `make handoff` collects the views of the six parts in `build/handoff`. Every `grade150-` target has a
@@ -113,7 +127,9 @@ part, and give each part's make targets. [tools/README.rst](tools/README.rst) gi
 versions and the step that each runs, and [runs/](runs/) holds the run table and the run records.
 
 The RTL is in `rtl/`, one module per file under the top `dundee_pur`, the reference model in `model/`
-and the testbench in `tb/`. `tests/` holds the scan and four-state benches, the generated cases and the
-fault generators. `eco/` holds metal revision 1's patches, `constraints/` the SDC of both modes and of
-speed grade 150, `flow/` the layout stages, `scripts/` the project's checks and `signoff/` the sign-off
-configurations, limits and supply feed points.
+and the testbench in `tb/`. `tests/` holds the scan, four-state and register-reset benches, the
+generated cases and the fault generators. `eco/` holds metal revision 1's patches, `constraints/` the
+SDC of both modes and of speed grade 150, `flow/` the layout stages and the block's released pins,
+`scripts/` the project's checks and `signoff/` the sign-off configurations, limits and supply feed
+points. `flow/rev1.tcl`, metal revision 1's earlier metal-only change, stays in the tree outside the
+build and CI and runs at `2a9e047`.
