@@ -78,7 +78,10 @@ reset must read back the reset value, and any other write its own value. At ever
 checks that no ``reg_ack`` rises while the core is in reset and that ``reg_ack`` falls at the first edge
 that sees ``reg_req`` low. It runs in CI and in the project checks of every part, at each part's core
 clock. A print of the access strobe in the same test showed the waiting access performed at cycle 4
-after the release, during the sweep, as the interface specification now states.
+after the release, during the sweep, as the interface specification now states. A count of ``clk_reg``
+edges from the one that takes each request to the rise of ``reg_ack``, in the same test, gave 3 for
+every access that no core reset met (291 at 137.5 MHz, 280 at 150 MHz) and 4 to 42 for the others
+(129 and 140), as the specification's Register port section states.
 
 The sign-off's mutant check on the mended block caught 27 of 30 mutants over all modules and 19 of 20 in
 control logic (bars 85% and 70%). One survivor is new: ``u_regs.core_ack is never reset``. Release 1.5's

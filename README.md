@@ -98,8 +98,8 @@ The test command, which CI runs, is:
 It checks the generated functional constraints against their body, runs the sign-off command's source
 checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part, the
 block's register-reset test and the low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
-sign-off in both modes and the equivalence of the placed netlist with the RTL (9 min 18 s on
-a clean clone at `4db8b2d` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads).
+sign-off in both modes and the equivalence of the placed netlist with the RTL (6 min 19 s on
+a clean clone at `558219c` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks (2 h 6 min for six parts laid out anew, sign-offs three at a time, at `d195b86`;
