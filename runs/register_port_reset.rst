@@ -219,6 +219,9 @@ on the part's project checks, exit 0; ``check-models``, ``scan-enable-timing``, 
   674.8 pF of decap.
 * The pin table of its new views equals ``doc/pins_150c.rst``.
 
+``make handoff`` at ``558219c`` then wrote the six view sets, 66 views, with the records of the parts;
+the abstracts of the five parts in the block's outline are one file, as before.
+
 Not checked
 -----------
 
