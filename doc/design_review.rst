@@ -138,7 +138,9 @@ Metal revision 1
 Metal revision 1 adds the list-full flag ``STATUS[3]`` and the ``REVISION`` register on spare cells of
 release 1.1 (Dundee-PUR interface, sections Registers and Versions). Findings M1 to M3 come from the
 review of that change. The revision's own sign-off configuration runs every functional check on the
-patched copy of the RTL, bench and model.
+patched copy of the RTL, bench and model. Since the register port's reset mend the revision is laid out
+anew, and the metal-only change with the targets that M1 and M2 name runs at ``2a9e047``; M1's flag logic
+is the RTL patch's, and its timing is the revision's sign-off.
 
 .. list-table::
    :header-rows: 1
