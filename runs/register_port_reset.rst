@@ -220,7 +220,9 @@ on the part's project checks, exit 0; ``check-models``, ``scan-enable-timing``, 
 * The pin table of its new views equals ``doc/pins_150c.rst``.
 
 ``make handoff`` at ``558219c`` then wrote the six view sets, 66 views, with the records of the parts;
-the abstracts of the five parts in the block's outline are one file, as before.
+the abstracts of the five parts in the block's outline are one file, as before. At ``3afc076`` a plain
+``signoff run`` of the baseline and of the compact part, each with its own ``--out``, compared every
+recorded figure (``record``, 17 of 17 items passed) and gave ``SIGNOFF PASS`` with 30 and 31 checks.
 
 Not checked
 -----------

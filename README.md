@@ -60,7 +60,8 @@ passed, the register-reset test of every part included. The block keeps release 
 ([flow/block_pins.def](flow/block_pins.def)), and so does the compact part
 ([flow/compact_pins.def](flow/compact_pins.def)), which was laid out and signed off again with them at
 `8892ed8` (`SIGNOFF PASS`, every check of the part passed). `make handoff` at `558219c` wrote the six
-view sets (66 views) of these layouts. These layouts are not a release: no release run from a
+view sets (66 views) of these layouts, and plain sign-off runs of the baseline and the compact part at
+`3afc076` compared their figures with the record and gave `SIGNOFF PASS` (30 and 31 checks). These layouts are not a release: no release run from a
 fresh clone and no `signoff run --release` has been made of them. `runs/register_port_reset_signoff.txt`
 holds their check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
