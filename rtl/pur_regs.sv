@@ -145,8 +145,8 @@ module pur_regs
   // A core reset clears the acknowledge synchronizer at once, so that an acknowledge raised before the
   // reset never reaches the port, and releases it on clk_reg, after which it sees only an acknowledge
   // of an access performed after the reset. That cleared acknowledge changes at any moment, so each use
-  // of it has one element of its own to sample it: the latch of u_edge_gate for reg_ack and reg_rdata,
-  // and ack_low for the return to idle. Every other flip-flop of the port follows reg_ack.
+  // of it has one element of its own to sample it: the latch of u_edge_gate for the request level, reg_ack
+  // and reg_rdata, and ack_low for the return to idle. Every other flip-flop of the port follows reg_ack.
   assign ack_rst_n = rst_reg_n && rst_core_reg_n;
 
   pur_sync u_ack_sync (
@@ -161,18 +161,15 @@ module pur_regs
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       port_state <= PORT_WAKE;
-      request_level <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (reg_req) begin
-            request_level <= 1'b1;
             port_state <= PORT_REQUEST;
           end
         end
         PORT_REQUEST: begin
           if (edge_ack) begin
-            request_level <= 1'b0;
             port_state <= PORT_RELEASE;
           end
         end
@@ -200,9 +197,12 @@ module pur_regs
     end
   end
 
-  // reg_ack and reg_rdata change only at an edge of their gated clock: reg_ack rises with the read data
-  // when the acknowledge is seen, and falls at the first edge that sees reg_req low.
-  assign edge_enable = (port_state == PORT_REQUEST && !edge_ack && ack_seen) || (edge_ack && !reg_req);
+  // The request level, reg_ack and reg_rdata change only at an edge of their gated clock. The request
+  // rises when the port takes reg_req. It falls with the rise of reg_ack and the read data, at the edge
+  // that sees the acknowledge, so that a core reset after reg_ack finds no request to perform again.
+  // reg_ack falls at the first edge that sees reg_req low.
+  assign edge_enable = (port_state == PORT_IDLE && reg_req) ||
+                       (port_state == PORT_REQUEST && !edge_ack && ack_seen) || (edge_ack && !reg_req);
 
   pur_clock_gate u_edge_gate (
     .clk         (clk_reg),
@@ -213,9 +213,13 @@ module pur_regs
 
   always_ff @(posedge clk_edge or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
+      request_level <= 1'b0;
       edge_ack <= 1'b0;
       edge_rdata <= '0;
+    end else if (port_state == PORT_IDLE) begin
+      request_level <= 1'b1;
     end else begin
+      request_level <= 1'b0;
       edge_ack <= !edge_ack;
       if (!edge_ack) begin
         edge_rdata <= core_rdata;
