@@ -698,7 +698,8 @@ counter-sim:
 	@grep -q '^BENCH PASS' $(VERIFY)/counter_sim.log
 
 # Register writes that meet a core reset: the reset falls at every core cycle from the request to past
-# reg_ack, short and long, and each write must read back as the reset rules of the interface say.
+# reg_ack, short and long, and then 0 to 25 ns after the edge that raised reg_ack for 0.5 to 12 ns. Each
+# write must read back as the reset rules of the interface say.
 # REG_RESET_PERIOD is the core clock's period in ns.
 REG_RESET_PERIOD ?= 7.2727
 .PHONY: reg-reset-sim

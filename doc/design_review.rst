@@ -48,9 +48,11 @@ are named by their plusargs.
      - The crossing's holding registers have no reset. A core reset also clears the front end's
        acknowledge synchronizer at once and releases it on ``clk_reg``, so an acknowledge raised before
        the reset never reaches ``reg_ack`` and the access is performed again after the reset. One clock
-       gate clocks ``reg_ack`` and ``reg_rdata`` together, and the front end's state follows ``reg_ack``.
+       gate clocks the request level, ``reg_ack`` and ``reg_rdata`` together, so the request to the core
+       falls at the edge that raises ``reg_ack`` and an acknowledged access is not performed again after
+       a core reset. The front end's state follows ``reg_ack``.
        The interface specification states each reset's outcome.
-     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset, a core reset in a readout; no ``reg_ack`` may rise at a ``clk_reg`` edge that sees the core in reset); ``make reg-reset-sim`` (writes of every setting and ``COMMIT`` with a core reset at each core cycle from 0 to 20 after the request, 2 to 8 and 120 cycles long, read back after the reset)
+     - ``test=resets`` (core resets at 9 offsets of a read and 48 more from 4 to 9 cycles after a read's request, register-clock reset at 5 offsets of a write, an access in the first cycle after each reset, a core reset in a readout; no ``reg_ack`` may rise at a ``clk_reg`` edge that sees the core in reset); ``make reg-reset-sim`` (writes of every setting and ``COMMIT`` with a core reset at each core cycle from 0 to 20 after the request, 2 to 8 and 120 cycles long, and of every setting plane and ``COMMIT`` with a core reset 0 to 25 ns after the edge that raised ``reg_ack``, 0.5 to 12 ns long, each read back after the reset)
    * - R5
      - The greedy step as a tree over 2 x 16 distances takes about 8.5 ns at the slow corner.
      - high

@@ -350,7 +350,9 @@ rises. ``reg_rdata`` is valid while ``reg_ack`` is high, and on a write it holds
 before the write. The master then drops ``reg_req``, and ``reg_ack`` falls at the first edge that sees
 ``reg_req`` low. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises at the third
 ``clk_reg`` edge after the one that takes the request, unless a core reset falls before it (section
-Resets). Reads of unused addresses return 0, and writes to them or to read-only registers
+Resets). The port takes a request at the first ``clk_reg`` edge that sees ``reg_req`` high, and no
+earlier than the fifth edge after the one at which the previous ``reg_ack`` rose or the second after the
+one at which it fell. Reads of unused addresses return 0, and writes to them or to read-only registers
 are ignored.
 
 Registers

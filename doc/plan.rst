@@ -201,9 +201,9 @@ Register port
 The front end on ``clk_reg`` captures address, direction and write data into holding registers when
 it sees ``reg_req`` high while idle, and raises its request level. The core sees the level through a
 two-flop synchronizer, performs the access, puts read data into a holding register and raises its
-acknowledge level. The front end sees the acknowledge through another synchronizer, loads
-``reg_rdata`` and raises ``reg_ack`` at the same edge, drops its request level at the next edge, then
-waits for ``reg_req`` to fall and for the acknowledge to be seen low before it returns to idle. The
+acknowledge level. The front end sees the acknowledge through another synchronizer, and at the same
+edge loads ``reg_rdata``, raises ``reg_ack`` and drops its request level. It then waits for ``reg_req``
+to fall and for the acknowledge to be seen low before it returns to idle. The
 holding registers have no reset, so a reset of either side cannot change a value that the other side
 is sampling.
 
@@ -212,13 +212,16 @@ at once, through a reset synchronizer on ``clk_reg`` that releases it two ``clk_
 ``rst_core_n`` rises. An acknowledge raised before the reset therefore never reaches ``reg_ack``, and
 after the release the synchronizer shows only the acknowledge of an access performed after the reset,
 whose read data is then stable. The cleared acknowledge can fall at any moment against ``clk_reg``, so
-each use of it has a single element to sample it: the latch of the clock gate that clocks ``reg_ack``
-and ``reg_rdata`` together, and one flip-flop that tells the front end the acknowledge is low. The
-front end's state and request level follow ``reg_ack``, so no reset instant can leave them disagreeing.
-This gives the reset outcomes of the interface specification: an access that ``reg_ack`` acknowledged
-before a core reset completes with the value read before it; a core reset before ``reg_ack`` rises
+each use of it has a single element to sample it: the latch of the clock gate that clocks the request
+level, ``reg_ack`` and ``reg_rdata`` together, and one flip-flop that tells the front end the
+acknowledge is low. The gate also opens when the idle front end takes ``reg_req``, which raises the
+request level. The front end's state follows ``reg_ack``, so no reset instant can leave these disagreeing.
+This gives the reset outcomes of the interface specification. An access that ``reg_ack`` acknowledged
+before a core reset completes with the value read before it, and the core, which finds the request
+level already low when it leaves reset, does not perform it again. A core reset before ``reg_ack`` rises
 leaves the request level high, and the core performs the access after its reset, in the first cycles
-of the sweep, and acknowledges it then.
+of the sweep, and acknowledges it then. The edges at which the port takes a request and raises
+``reg_ack`` are given in the interface specification, section Register port.
 
 Memories and bin mapping
 ------------------------

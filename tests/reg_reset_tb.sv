@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-// Directed test of register writes that meet a core reset. Each trial writes a setting or COMMIT and
+// Directed test of register writes that meet a core reset. The first sweep writes a setting or COMMIT and
 // lowers rst_core_n a chosen number of core cycles after reg_req rises, for a short or a long reset, then
-// reads the register back once the core is out of reset. The interface specification, section Resets:
+// reads the register back once the core is out of reset. The second sweep lowers it 0 to 25 ns after the
+// clk_reg edge at which reg_ack rose, for 0.5 to 12 ns. The interface specification, section Resets:
 // no reg_ack rises at a clk_reg edge that sees the core in reset; a write acknowledged before the reset
 // completes, and the reset then returns the register to its reset value; any other write waits and is
 // performed after the reset, so it reads back. Every access's reg_ack must also fall at the first clk_reg
@@ -231,6 +232,69 @@ module reg_reset_tb;
     repeat (1 + trials % 5) @(posedge clk_core);
   endtask
 
+  // RESETS AFTER THE ACKNOWLEDGE
+  // A write that reg_ack has acknowledged is performed once, before the reset, so the register must
+  // read its reset value afterwards.
+  localparam int STEPS_PER_NS = 2;
+  localparam int LAST_START_STEP = 50;      // 0 to 25 ns after the reg_ack edge
+  localparam int FIRST_LENGTH_STEP = 1;     // 0.5 to 12 ns
+  localparam int LAST_LENGTH_STEP = 24;
+  localparam int SETTLE_CYCLES = 16;        // core cycles from the release to the read
+
+  register_t written[$];
+  int after_ack_trials = 0;
+  int not_reset = 0;
+
+  task automatic reset_after_ack(realtime start, realtime length, ref bit write_done,
+                                 output realtime ack_edge, output bit reset_given);
+    reset_given = 1'b0;
+    wait (reg_ack === 1'b1 || write_done);
+    if (reg_ack !== 1'b1)
+      return;
+    ack_edge = $realtime;
+    #(start);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    reset_given = 1'b1;
+  endtask
+
+  task automatic acknowledged_trial(register_t register, int start_step, int length_step, logic [15:0] value);
+    logic [15:0] ignored;
+    logic [15:0] seen;
+    realtime start;
+    realtime length;
+    realtime ack_edge;
+    bit acknowledged;
+    bit write_done;
+    bit reset_given;
+    start = real'(start_step) / STEPS_PER_NS;
+    length = real'(length_step) / STEPS_PER_NS;
+    write_done = 1'b0;
+    fork
+      reset_after_ack(start, length, write_done, ack_edge, reset_given);
+      begin
+        access(1'b1, register.addr, value, ignored, acknowledged);
+        write_done = 1'b1;
+      end
+    join
+    if (!reset_given)
+      return;
+
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+    access(1'b0, register.addr, 16'h0000, seen, acknowledged);
+    if ($test$plusargs("verbose")) $display("after ack %0d %s start %0.1f length %0.1f ack %0.1f read %04h want %04h", after_ack_trials, register.name, start, length, ack_edge, seen, register.reset);
+    after_ack_trials++;
+    if (acknowledged && seen !== register.reset) begin
+      not_reset++;
+      fail($sformatf("%s written %04h and acknowledged, core reset %0.1f ns after the reg_ack edge for %0.1f ns: reads %04h, expected the reset value %04h",
+                     register.name, value, start, length, seen, register.reset));
+    end
+
+    repeat (10) @(posedge clk_reg);
+    repeat (1 + after_ack_trials % 5) @(posedge clk_core);
+  endtask
+
   initial begin
     int pick = 0;
     logic [15:0] value;
@@ -255,9 +319,32 @@ module reg_reset_tb;
         trial(commit_register, delay, lengths[l], value);
       end
     end
-    $display("REGRESET trials %0d: %0d acknowledged before the reset, %0d waiting for it; %0d acknowledges in a reset, %0d late falls",
-             trials, completed, waiting, acks_in_reset, late_falls);
-    if (errors == 0 && waiting > 0 && completed > 0)
+
+    // every setting plane, the other settings and COMMIT
+    for (int plane = 0; plane < 4; plane++) begin
+      written.push_back('{$sformatf("OFFSET_A%0d", plane), 6'h08 + 6'(plane), 16'h0FFF, 16'h0000});
+      written.push_back('{$sformatf("OFFSET_B%0d", plane), 6'h0C + 6'(plane), 16'h0FFF, 16'h0000});
+    end
+    foreach (settings[index])
+      if (settings[index].addr >= 6'h10)
+        written.push_back(settings[index]);
+    written.push_back(commit_register);
+
+    foreach (written[index]) begin
+      for (int start_step = 0; start_step <= LAST_START_STEP; start_step++) begin
+        for (int length_step = FIRST_LENGTH_STEP; length_step <= LAST_LENGTH_STEP; length_step++) begin
+          value = 16'hA5C3 ^ 16'(after_ack_trials * 16'h2D69);
+          if ((value & written[index].mask) == written[index].reset)
+            value = ~value;
+          acknowledged_trial(written[index], start_step, length_step, value);
+        end
+      end
+    end
+
+    $display("REGRESET trials %0d: %0d acknowledged before the reset, %0d waiting for it; %0d resets after reg_ack, %0d not back at the reset value; %0d acknowledges in a reset, %0d late falls",
+             trials, completed, waiting, after_ack_trials, not_reset, acks_in_reset, late_falls);
+    if (errors == 0 && waiting > 0 && completed > 0 &&
+        after_ack_trials == written.size() * (LAST_START_STEP + 1) * (LAST_LENGTH_STEP - FIRST_LENGTH_STEP + 1))
       $display("REGRESET PASS");
     else
       $display("REGRESET FAIL with %0d errors", errors);
