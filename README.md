@@ -10,7 +10,7 @@ central tracker's vertices by greedy exclusive matching. It is one flat IHP SG13
 
 ![Routed layout](doc/layout.png)
 
-*The 137.5 MHz block routed at the final outline, from `make image` at `d195b86`: the banks' SRAM
+*The 137.5 MHz block routed at the final outline, from `make image` at `88e0faa`: the banks' SRAM
 stacks in the corners with their logic in the channels, the matcher in the north arm and the peak units
 at the centre.*
 
@@ -19,51 +19,49 @@ at the centre.*
 | Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power | Compact |
 |---|---|---|---|---|---|---|---|
 | `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz | 150 MHz |
-| Setup, slow corner, `func` | 0 ns | +1.002 ns | +0.905 ns | +1.173 ns | +0.492 ns | +0.614 ns | +0.629 ns |
-| Hold, worst corner | 0 ns | +0.081 ns | +0.074 ns | +0.046 ns | +0.069 ns | +0.062 ns | +0.071 ns |
+| Setup, slow corner, `func` | 0 ns | +0.817 ns | +0.908 ns | +0.915 ns | +0.735 ns | +0.434 ns | +0.524 ns |
+| Hold, worst corner | 0 ns | +0.070 ns | +0.083 ns | +0.004 ns | +0.063 ns | +0.059 ns | +0.100 ns |
 | Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
 | Outline, pins, pin order | 2,940,000 um2 (compact 2,585,000), the baseline's pins | 2,100 x 1,400 um, release 1.5's pins | unchanged | unchanged | unchanged | unchanged | 1,962 x 1,308 um, release 1.5's pins |
-| Static IR drop | 1% (of 3% per rail) | 0.161% | 0.164% | 0.151% | 0.174% | 0.131% | 0.140% |
-| Grid current density | the kit's DC limits | 27.7% of the limit | 27.9% | 20.5% | 25.2% | 22.2% | 17.8% |
-| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 49.15 mW | 49.54 mW | 51.02 mW | 55.05 mW | 35.54 mW | 35.32 mW |
+| Static IR drop | 1% (of 3% per rail) | 0.150% | 0.145% | 0.145% | 0.176% | 0.169% | 0.139% |
+| Grid current density | the kit's DC limits | 24.5% of the limit | 24.7% | 24.9% | 22.8% | 20.7% | 21.4% |
+| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 49.97 mW | 50.39 mW | 50.00 mW | 54.63 mW | 34.48 mW | 35.38 mW |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
-The figures are from each part's sign-off in `make signoff` at commit `d195b86`, which laid out all six
-parts with the mended register port and recorded their figures, and for the compact part from its
-sign-off at `8892ed8`, laid out again with its release 1.5 pins (run record Register port and core
-reset, [runs/register_port_reset.rst](runs/register_port_reset.rst)); the current density is from
-`make current-density` on those layouts. Release 1.5's figures, from the RTL before the mend, are in
-[runs/releases.rst](runs/releases.rst).
+The figures are from each part's sign-off at commit `88e0faa`, in `make signoff` or, for speed grade
+150 and the compact part, in a run of its own after their first runs ran out of memory (run record
+Acknowledged access and a short core reset, [runs/acknowledged_reset.rst](runs/acknowledged_reset.rst)).
+The current density is from `make current-density` on the same layouts.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
-workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)): 35.4% under
-the grade by the power check at `d195b86` (36.5% in release 1.5, whose macros were 71% under the
-grade's by access count, 10.11 against 35.26 mW). The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
+workload ([signoff/dundee_pur_150lp.limits.toml](signoff/dundee_pur_150lp.limits.toml)): 36.9% under
+the grade by the power check at `88e0faa`. The run record Power recovery ([runs/power_recovery.rst](runs/power_recovery.rst)) gives
 the breakdown, the attempts and the comparison with the grade.
 
 The compact part (`dundee_pur_150c`) is the low-power part laid out anew in a 3:2 outline derived at
 62% utilization from its own synthesized netlist with scan: 1,962 x 1,308 um, 12.7% under the block's
-outline. The mended netlist fills it to 62.13% at freeze (62.08% in release 1.5). The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
+outline. The netlist of `88e0faa` fills it to 62.12% at freeze. The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
 gives the derivation, the trial placement and global route, and the comparison with the low-power part.
 
 ## Status
 
-Version 1.5, from commit `2a9e047`, is the latest release. Since then the held bench lets no `reg_ack`
-rise at a `clk_reg` edge that sees the core in reset, and the register port meets it: a core reset now
-clears the port's acknowledge synchronizer, so an access that the reset cut is performed after it
-instead of being acknowledged and lost (run record Register port and core reset). The mend changes every
-part. In `make signoff` at `d195b86` the six parts were laid out anew (the ECO derived again from the new
-baseline, metal revision 1 laid out anew on the updated kit with the kit-update part's pins), each gave
-`SIGNOFF PASS` with its figures recorded in [runs/signoff.csv](runs/signoff.csv), and every project check
-passed, the register-reset test of every part included. The block keeps release 1.5's pins
-([flow/block_pins.def](flow/block_pins.def)), and so does the compact part
-([flow/compact_pins.def](flow/compact_pins.def)), which was laid out and signed off again with them at
-`8892ed8` (`SIGNOFF PASS`, every check of the part passed). `make handoff` at `558219c` wrote the six
-view sets (66 views) of these layouts, and plain sign-off runs of the baseline and the compact part at
-`3afc076` compared their figures with the record and gave `SIGNOFF PASS` (30 and 31 checks). These layouts are not a release: no release run from a
-fresh clone and no `signoff run --release` has been made of them. `runs/register_port_reset_signoff.txt`
-holds their check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
+Version 1.5, from commit `2a9e047`, is the latest release. Since then the register port has been
+mended for core resets. A core reset clears the port's acknowledge synchronizer, so an access that the
+reset cut is performed after it instead of being acknowledged and lost (run record Register port and
+core reset), and the request to the core falls at the edge that raises `reg_ack`, so an acknowledged
+write is not performed again after a short core reset (run record Acknowledged access and a short core
+reset). The mends change every part. The six parts were laid out anew with both (the ECO derived again
+from the new baseline, metal revision 1 laid out anew on the updated kit with the kit-update part's
+pins), and at `88e0faa` each gave `SIGNOFF PASS` with its figures recorded in
+[runs/signoff.csv](runs/signoff.csv): four in `make signoff`, and speed grade 150 and the compact part in
+runs of their own after their first runs were killed for want of memory. The project checks passed
+except one: the compact part's floorplan check finds its `bank0` channel 60.1% full before the clock
+tree, against the 60% rule. The block keeps release 1.5's pins ([flow/block_pins.def](flow/block_pins.def)),
+and so does the compact part ([flow/compact_pins.def](flow/compact_pins.def)); both pin tables equal the
+committed ones. These layouts are not a release: no release run from a fresh clone and
+no `signoff run --release` has been made of them. `runs/acknowledged_reset_signoff.txt` holds their
+check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
 Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
 notes list what sign-off did not check. Known weaknesses, given in full in the run records and the
@@ -72,9 +70,15 @@ release history:
 - One mutant in the peak list stays undecided, and no dynamic drop analysis was run.
 - The mend leaves a survivor of the sign-off's mutant check in every part, `u_regs.core_ack` never
   reset, which can change no output by the argument in the run record; it was not proved.
-- The acknowledge that a core reset clears is sampled for `reg_ack` and `reg_rdata` by one clock-gate
-  latch. A reset that falls within that latch's setup and hold window at a `clk_reg` edge can leave it
-  metastable; no analysis of its settling was made.
+- The acknowledge that a core reset clears is sampled for the request level, `reg_ack` and `reg_rdata`
+  by one clock-gate latch. A reset that falls within that latch's setup and hold window at a `clk_reg`
+  edge can leave it metastable; no analysis of its settling was made.
+- The compact part's `bank0` channel holds 60.1% cells before the clock tree, which fails the
+  floorplan check's 60% rule by 61 um2 (5 spare groups and 3,404 um2 of repair buffers in it); its
+  global route left 1 gcell edge over the flow's adjusted capacity, and detailed routing and DRC are
+  clean.
+- Metal revision 1's hold margin is +0.004 ns at the fast corner, above the 0 ns target but the
+  smallest of the six parts.
 - In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
   read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
   the peak list and peak finder stay on ungated clocks.
@@ -84,8 +88,6 @@ release history:
   take the present copy.
 - The 1.1 to 1.3 and 1.5 release outputs were lost with the machines that made them; the records and
   excerpts hold their results.
-- The compact part's global route left 2 gcell edges over the flow's adjusted capacity (detailed
-  routing clean), and its bank channels hold 57.7% to 59.6% before the tree against a 60% rule.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
   0.1 ps; that rests on the release runs, the 1.5 run finding no difference above 0.00 ps.
 - Metal revision 1's metal-only change of the 1.1 updated-kit layout (`flow/rev1.tcl`) and its checks
@@ -104,8 +106,10 @@ sign-off in both modes and the equivalence of the placed netlist with the RTL (6
 a clean clone at `558219c` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
-the project's own checks (2 h 6 min for six parts laid out anew, sign-offs three at a time, at `d195b86`;
-2 h 30 min in the 1.5 release run at `2a9e047`). Single steps are
+the project's own checks, sign-offs three at a time (2 h 16 min at `88e0faa` on layouts already built,
+which took 15 min in a make of their own; 2 h 30 min in the 1.5 release run at `2a9e047`). Three
+sign-offs side by side take most of the machine's 47 GB, so nothing else heavy should run beside
+them. Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
 `make handoff` collects the views of the six parts in `build/handoff`. Every `grade150-` target has a
