@@ -209,6 +209,8 @@ Other runs on these layouts:
 * ``make mutant-proofs`` proved every survivor's argument again with the mended ``pur_regs``, the
   threshold premise included (``g_settings: k-induction at depth 4 over 1 assertions: PASS in 1 s``),
   and each control failed.
+* ``make handoff`` at ``d33a4e0`` wrote the six view sets, 66 views, and the abstracts of the five parts
+  in the block's outline are one file, as before.
 
 Not checked
 -----------

@@ -59,7 +59,8 @@ runs of their own after their first runs were killed for want of memory. The pro
 except one: the compact part's floorplan check finds its `bank0` channel 60.1% full before the clock
 tree, against the 60% rule. The block keeps release 1.5's pins ([flow/block_pins.def](flow/block_pins.def)),
 and so does the compact part ([flow/compact_pins.def](flow/compact_pins.def)); both pin tables equal the
-committed ones. These layouts are not a release: no release run from a fresh clone and
+committed ones. `make handoff` at `d33a4e0` wrote the six view sets (66 views) of these layouts, and the
+abstracts of the five parts in the block's outline are one file. These layouts are not a release: no release run from a fresh clone and
 no `signoff run --release` has been made of them. `runs/acknowledged_reset_signoff.txt` holds their
 check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
@@ -103,7 +104,8 @@ It checks the generated functional constraints against their body, runs the sign
 checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part, the
 block's register-reset test and the low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
 sign-off in both modes and the equivalence of the placed netlist with the RTL (6 min 19 s on
-a clean clone at `558219c` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads).
+a clean clone at `d33a4e0` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads,
+beside a `make handoff` run).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks, sign-offs three at a time (2 h 16 min at `88e0faa` on layouts already built,
