@@ -78,8 +78,10 @@ release history:
   floorplan check's 60% rule by 61 um2 (5 spare groups and 3,404 um2 of repair buffers in it); its
   global route left 1 gcell edge over the flow's adjusted capacity, and detailed routing and DRC are
   clean.
-- Metal revision 1's hold margin is +0.004 ns at the fast corner, above the 0 ns target but the
-  smallest of the six parts.
+- Metal revision 1's hold margin is +0.004 ns at the fast corner, into a macro's data input, above the
+  0 ns target but the smallest of the six parts.
+- The kit's extra DRC rules were run on the baseline's GDS of `88e0faa` (no marker) but not to the end on
+  the ECO's, whose run was stopped to free memory after its density and main-rule decks.
 - In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
   read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
   the peak list and peak finder stay on ungated clocks.
@@ -90,7 +92,7 @@ release history:
 - The 1.1 to 1.3 and 1.5 release outputs were lost with the machines that made them; the records and
   excerpts hold their results.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
-  0.1 ps; that rests on the release runs, the 1.5 run finding no difference above 0.00 ps.
+  0.1 ps; the grade's comparison at `88e0faa` found 0.10 ps at most, in `shift`.
 - Metal revision 1's metal-only change of the 1.1 updated-kit layout (`flow/rev1.tcl`) and its checks
   are no longer built; they run at `2a9e047`.
 
