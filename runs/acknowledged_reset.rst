@@ -195,9 +195,9 @@ Other runs on these layouts:
 
 * The kit's extra DRC rules and density (``signoff/dundee_pur_xdrc.toml --only drc``, 2 threads, 85 min)
   gave no marker of the main and extra rules on the baseline and broke 11 minimum-density rules, as in
-  release 1.1. The same run of the ECO was stopped after its density and main-rule decks had finished
-  (no marker, the same 11 density rules), to free memory for the sign-offs, so the ECO's extra rules
-  were not checked.
+  release 1.1. The same run of the ECO was stopped to free memory for the sign-offs, and run again
+  alone afterwards (``signoff/dundee_pur_eco_xdrc.toml --only drc``, 6 threads, 28 min): no marker of
+  the main and extra rules, the same 11 density rules broken, and the same densities.
 * ``make antenna-strict`` with ``ANTENNA_GDS`` naming the ECO's GDS found no marker.
 * The hand-off SDC of the baseline was timed against the project's constraints at the slow corner, as
   ``make grade150-handoff-sdc`` does for the grade: ``scripts/sdc_figures.tcl`` on the routed netlist
@@ -218,5 +218,4 @@ Not checked
 * The settling of the clock-gate latch, which now also clocks the request level, for a core reset that
   falls within its setup and hold window at a ``clk_reg`` edge.
 * Core resets shorter than 0.5 ns, which the test does not give.
-* The kit's extra DRC rules on the ECO's GDS.
 * No release run from a fresh clone and no ``signoff run --release`` was made of these layouts.

@@ -80,8 +80,6 @@ release history:
   clean.
 - Metal revision 1's hold margin is +0.004 ns at the fast corner, into a macro's data input, above the
   0 ns target but the smallest of the six parts.
-- The kit's extra DRC rules were run on the baseline's GDS of `88e0faa` (no marker) but not to the end on
-  the ECO's, whose run was stopped to free memory after its density and main-rule decks.
 - In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
   read-capture clock enable, which shows only in power; the project's occupancy check fails it), and
   the peak list and peak finder stay on ungated clocks.
