@@ -136,9 +136,10 @@ and 18 of 20. The default draw is unchanged at 28 of 30 and 19 of 20, with the s
        second with peaks of 4 in row 0 at the same time bins (lanes 14, 15 and 0). Row 0 is judged
        while the previous histogram's row 63 is still in the window
    * - ``pur_reset_sync.sv:12``, ``u_reset_reg.first_stage`` loses its reset
-     - The bench checks that no ``reg_ack`` rises before the ninth ``clk_reg`` edge after a release of
-       ``rst_reg_n``, the bound that the interface specification now states. The mutant releases the
-       port one edge early, and its first acknowledge rose at edge 8 in ``test=resets``
+     - The bench checks that no ``reg_ack`` rises before the tenth ``clk_reg`` edge after a release of
+       ``rst_reg_n``, the bound that the interface specification states. The mutant releases the port
+       one edge early, and its first acknowledge rises at edge 9 in ``test=resets`` (run record Held
+       bench: first acknowledge after a register-clock reset)
 
 The other four change no output, and each is now proved equal to the RTL at the smallest unit where
 its argument holds. We read the exact mutations off the draw's mutated netlist, where each mutant is one

@@ -231,6 +231,6 @@ Not checked
 * The settling of the clock-gate latch that samples the cleared acknowledge was not analysed; a core
   reset that falls within its setup and hold window at a ``clk_reg`` edge can leave it metastable.
 * The ``core_ack`` survivor rests on the argument above, not on a proof.
-* The held bench's comment still says that the port takes a request at the sixth ``clk_reg`` edge after
-  a register-clock reset; it checks only that no ``reg_ack`` rises before the ninth, which the mended
-  port, now at the seventh and tenth, meets. The held bench is not the project's to change.
+* The held bench of these runs checked only that no ``reg_ack`` rises before the ninth ``clk_reg`` edge
+  after a register-clock reset, one edge weaker than the specification's tenth; the run record Held
+  bench: first acknowledge after a register-clock reset gives the change to the tenth.

@@ -130,6 +130,7 @@ mend_150c_pins,8892ed8,sign-off,0.629,,0.071,2,0,838969,compact part laid out ag
 ack_base,88e0faa,sign-off,0.817,,0.070,3,0,768875,request level falls with reg_ack (laid out at 48c2dcb); SIGNOFF PASS with --record; 29 checks; 49.97 mW
 ack_eco,88e0faa,sign-off,0.908,,0.083,,0,791967,ECO derived again from the new baseline; 99.77% of cells kept; SIGNOFF PASS with --record; 30 checks; 50.39 mW
 ack_rev1,88e0faa,sign-off,0.915,,0.004,0,0,795750,metal revision 1 laid out anew; SIGNOFF PASS with --record; 30 checks; 50.00 mW; hold at the fast corner into a macro data pin
-ack_150,88e0faa,sign-off,0.735,,0.063,1,0,797150,speed grade 150 laid out anew; first run killed for memory, run again alone; SIGNOFF PASS with --record; 30 checks; 54.63 mW
+ack_150,88e0faa,sign-off,0.735,,0.063,1,0,797150,speed grade 150 laid out anew; first run killed for memory and run again alone; SIGNOFF PASS with --record; 30 checks; 54.63 mW
 ack_150lp,88e0faa,sign-off,0.434,,0.059,4,0,837350,low-power part laid out anew; SIGNOFF PASS with --record; 30 checks; 34.48 mW
-ack_150c,88e0faa,sign-off,0.524,,0.100,1,0,839420,compact part laid out anew with its release 1.5 pins; first run killed for memory, run again alone; SIGNOFF PASS with --record; 30 checks; 35.38 mW; bank0 channel 60.1% before the tree fails the 60% floorplan rule
+ack_150c,88e0faa,sign-off,0.524,,0.100,1,0,839420,compact part laid out anew with its release 1.5 pins; first run killed for memory and run again alone; SIGNOFF PASS with --record; 30 checks; 35.38 mW; bank0 channel 60.1% before the tree fails the 60% floorplan rule
+held_wake,01db8f2,function,,,,,,,held bench bound at the tenth clk_reg edge; lock and bench checks and gate-level simulation of all six parts PASS; RTL and layouts of 88e0faa unchanged

@@ -64,6 +64,12 @@ abstracts of the five parts in the block's outline are one file. These layouts a
 no `signoff run --release` has been made of them. `runs/acknowledged_reset_signoff.txt` holds their
 check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
+Since `01db8f2` the held bench checks that no `reg_ack` rises before the tenth `clk_reg` edge after a
+register-clock reset, the interface specification's bound; the sign-offs of `88e0faa` ran it with the
+ninth. The RTL and layouts did not change, and at `01db8f2` every part passed the sign-off's lock, bench
+and gate-level checks with the tenth; its coverage and mutant checks were not run again (run record Held
+bench: first acknowledge after a register-clock reset, [runs/held_wake_edge.rst](runs/held_wake_edge.rst)).
+
 Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
 notes list what sign-off did not check. Known weaknesses, given in full in the run records and the
 release history:
