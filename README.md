@@ -109,9 +109,9 @@ The test command, which CI runs, is:
 It checks the generated functional constraints against their body, runs the sign-off command's source
 checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part, the
 block's register-reset test and the low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
-sign-off in both modes and the equivalence of the placed netlist with the RTL (8 min 2 s on
-a clean clone at `d33a4e0` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads,
-beside a `make handoff` run).
+sign-off in both modes and the equivalence of the placed netlist with the RTL (7 min 28 s on
+a clean clone at `ae8f324` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads,
+with nothing else running).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
 the project's own checks, sign-offs three at a time (2 h 16 min at `88e0faa` on layouts already built,
