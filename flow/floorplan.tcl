@@ -217,6 +217,40 @@ foreach bank {0 1 2 3} {
     dict set members bank$bank u_bank$bank
 }
 
+# BANK MOUTHS
+# The channel is a bank region's whole room unless a part sets bank_fill. Each bank region then reaches
+# out of its channel's mouth into the arm, as far as the bank's cells need to fill no more than bank_fill
+# of it at the floorplan, and the arm's region gives that strip up.
+if {[info exists bank_fill]} {
+    set arms [dict create north [lindex [dict get $regions matcher] 0] south [lindex [dict get $regions south] 0]]
+    foreach bank {0 1 2 3} {
+        lassign [lindex [dict get $regions bank$bank] 0] x0 y0 x1 y1
+        set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set depth [expr {max(0.0, [area_of u_bank$bank] / $bank_fill - $room) / ($y1 - $y0)}]
+        if {$bank % 2 == 0} {
+            set x1 [expr {$x1 + $depth}]
+        } else {
+            set x0 [expr {$x0 - $depth}]
+        }
+        dict set regions bank$bank [list [list $x0 $y0 $x1 $y1]]
+        dict set mouths $bank [list $depth $y0 $y1]
+        puts [format "bank %d reaches %.1f um out of its channel" $bank $depth]
+    }
+    # An arm keeps the strip between the two mouths at the channels' height and all above and below it.
+    foreach arm {north south} west_bank {0 2} east_bank {1 3} {
+        lassign [dict get $arms $arm] ax0 ay0 ax1 ay1
+        lassign [dict get $mouths $west_bank] west_depth y0 y1
+        lassign [dict get $mouths $east_bank] east_depth east_y0 east_y1
+        if {abs($y0 - $east_y0) > 1e-6 || abs($y1 - $east_y1) > 1e-6} {
+            error "the $arm channels are not level"
+        }
+        dict set arm_boxes $arm [list [list $ax0 $ay0 $ax1 $y0] [list [expr {$ax0 + $west_depth}] $y0 \
+            [expr {$ax1 - $east_depth}] $y1] [list $ax0 $y1 $ax1 $ay1]]
+    }
+    dict set regions matcher [concat [dict get $arm_boxes north] [lrange [dict get $regions matcher] 1 end]]
+    dict set regions south [dict get $arm_boxes south]
+}
+
 set region_report [open $::env(REPORTS)/regions.rpt w]
 puts $region_report [format "%-8s %12s %12s %6s  %s" region cells_um2 room_um2 fill units]
 dict for {name boxes} $regions {

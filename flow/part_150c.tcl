@@ -17,3 +17,12 @@ set matcher_corner_min {204.6 304.6}
 # 0.200 nC a cycle, 1,660 pF on the rails for a 10% droop, of which the cells, N-well and macros give
 # about 1,000 pF.
 set target_capacitance 700.0
+
+# BANK MOUTHS
+# The bank logic is the low-power part's, in the released 80 um channels, and by the floorplan's count
+# fills 53.2% to 54.5% of them. Placement added 3.9 to 6.0 points there, more than the 5% that the regions
+# are sized for: buffer trees of the scan enable, the resets and the select lines for the fanout limit,
+# and four or five spare groups in each channel. In the channels alone the banks held 57.1% to 60.1%
+# before the clock tree, bank 0 over the 60% limit. Each bank region therefore reaches out of its
+# channel's mouth into the arm far enough to hold its cells at 52% at the floorplan.
+set bank_fill 0.52
