@@ -703,12 +703,18 @@ room in all, against 663,600 um2 of placed cells outside the channels before the
 * The centre shrinks, so the peak finder and peak list reach 255.7 um into the inner west arm, at 55%
   of their region as in the block.
 * The router and the west arm share the rest of the horizontal spine in proportion to their areas.
+* Each bank region reaches out of its channel's mouth into the arm, as far as the bank's cells need
+  to fill 52% at the floorplan: 35.2 um for bank 0 and 16.3 to 17.1 um for the others, taken from the
+  matcher's north arm and the south region. In the channels alone the placement's repair and spare
+  groups had taken the banks from 53.2% to 54.5% at the floorplan to 57.1% to 60.1% before the tree,
+  bank 0 over the 60% limit (run record Compact part: bank regions past the channel mouths).
 * Pins are placed on the same edges as before, within the spines, at four tracks' least spacing, and
   then dealt out along each edge in the released order: 40 on the west and east edges each, 79 on
   the north edge and 104 on the south edge.
 
 The region plan comes from the unit areas of the part's synthesis (``units.rpt`` of the floorplan
-stage). The fills before the tree are the trial placement's.
+stage). The fills before the tree are the trial placement's, but for the bank regions, which are
+those of the layout of ``a0071ff``.
 
 .. list-table::
    :header-rows: 1
@@ -755,15 +761,15 @@ stage). The fills before the tree are the trial placement's.
      - 177,775 um2
      - 30.1%
      - 32.3%
-   * - Bank channels
+   * - Bank channels and mouths
      - one bank each
-     - 30,818 to 31,456 um2
-     - 57,826 um2 each
-     - 53.3% to 54.4%
-     - 57.8% to 60.0%
+     - 30,749 to 31,534 um2
+     - 59,132 to 60,643 um2
+     - 52.0%
+     - 55.9% to 56.8%
 
-Bank 1's channel comes to 59.98% before the tree, the closest of any region to the 60% limit. The
-channels are the released ones and hold the same logic.
+The channels are the released ones and hold the same logic. Within them the banks' cells fill 56.2% to
+58.4% before the tree, and the mouths 5.3% to 43.6%.
 
 Decap
 ~~~~~
@@ -772,8 +778,9 @@ We size the decap again from this part's charge by the method above. The low-pow
 35.93 mW at the workload, so a cycle takes ``35.93 mW / (1.2 V x 150 MHz) = 0.200 nC`` and the rails
 need about 1,660 pF for a 10% droop. The cells, the N-well and the macros give about 1,000 pF, so the
 decap adds about 0.7 nF. The decap stage reads its target from the part's settings, and spreads the
-decap by region as before. The part takes 674.7 pF in 13,635 ``decap_8`` and 10,663 ``decap_4``
-cells, and 254,938 free sites remain after decap, against 283,761 in the low-power part.
+decap by region as before. The part takes 676.7 pF in 14,097 ``decap_8`` and 9,862 ``decap_4``
+cells, and 254,642 free sites remain after decap, against 283,761 in the low-power part (layout of
+``a0071ff``).
 
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -187,9 +187,11 @@ The project checks in ``make signoff`` passed except one. The compact part's flo
 The channel holds 30,282 um2 of bank logic, 3,404 um2 of buffers from the placement repair and five
 spare groups (1,070 um2), 61 um2 over the rule, while the other three channels hold 57.1% to 59.2%. Its
 global route left 1 gcell edge over the flow's adjusted capacity, and detailed routing and sign-off DRC
-are clean. The check stays failed and is listed. ``make signoff`` therefore ended with exit 2 after 2 h 16 min,
+are clean. The check failed on this layout, and ``make signoff`` therefore ended with exit 2 after 2 h 16 min,
 its other project checks passed (the register-reset test of every part at its own clock included), and
 ``make current-density``, which it ran last, read the drop analyses of the two runs made again.
+The compact part's layout of ``a0071ff`` meets the rule (run record Compact part: bank regions past
+the channel mouths).
 
 Other runs on these layouts:
 

@@ -56,7 +56,9 @@ clocks, was +0.33 ns setup WNS (low-power part +0.21 ns), TNS 0. The region fill
 
 Bank 1's channel holds 34,686 um2 in 57,826 um2, 59.98%, under the 60% limit by 12 um2. It has 50
 more ``buf_2`` cells than in the low-power part (305 against 255) from the placement's repair, and the
-same logic otherwise. The channel is the released one and was not changed.
+same logic otherwise. The channel is the released one and was not changed. Since ``a0071ff`` each
+bank region also reaches out of its channel's mouth into the arm (run record Compact part: bank
+regions past the channel mouths).
 
 After the tree the setup WNS was +0.483 ns and hold +0.100 ns. The first global route ended with 11
 gcell edges over the capacity that the flow's layer adjustments leave, and none short of tracks::

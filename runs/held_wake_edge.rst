@@ -66,8 +66,8 @@ The sign-off mutant draws of ``88e0faa`` did not hold this mutant, so no sign-of
 Not run
 -------
 
-* The six sign-offs of ``88e0faa`` ran the ninth-edge bench; no whole sign-off has run the tenth-edge
-  bench on these layouts. Their coverage and mutant checks, which also run the bench, were not run
-  again with it.
+* The six sign-offs of ``88e0faa`` ran the ninth-edge bench. The whole sign-offs of ``a0071ff``, with
+  coverage and mutants, ran the tenth-edge bench on every part and passed (run record Compact part:
+  bank regions past the channel mouths); their mutant draws did not hold this mutant either.
 * The register-reset test and the project's other benches do not use this bound and were not run
   again.

@@ -134,3 +134,5 @@ ack_150,88e0faa,sign-off,0.735,,0.063,1,0,797150,speed grade 150 laid out anew; 
 ack_150lp,88e0faa,sign-off,0.434,,0.059,4,0,837350,low-power part laid out anew; SIGNOFF PASS with --record; 30 checks; 34.48 mW
 ack_150c,88e0faa,sign-off,0.524,,0.100,1,0,839420,compact part laid out anew with its release 1.5 pins; first run killed for memory and run again alone; SIGNOFF PASS with --record; 30 checks; 35.38 mW; bank0 channel 60.1% before the tree fails the 60% floorplan rule
 held_wake,01db8f2,function,,,,,,,held bench bound at the tenth clk_reg edge; lock and bench checks and gate-level simulation of all six parts PASS; RTL and layouts of 88e0faa unchanged
+channels_150c,41863bb,placement,,,,,,,compact part rebuilt on an empty build folder; bank regions 57.1% to 60.1% before the tree; bank0 over the 60% floorplan rule as at 88e0faa
+mouths_150c,a0071ff,sign-off,0.708,,0.055,4,0,837142,compact part with bank regions past the channel mouths (bank_fill 52%); banks 55.9% to 56.8% before the tree; floorplan check pass; make signoff exit 0 in 1 h 58 min with every part SIGNOFF PASS; 34.77 mW

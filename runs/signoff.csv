@@ -31,19 +31,19 @@ dundee_pur_150,timed_endpoints,33411
 dundee_pur_150,wire_length_um,2.5499e+06
 dundee_pur_150c,bench_crossing_cycles,256
 dundee_pur_150c,bench_latency_cycles,560
-dundee_pur_150c,cell_area_um2,839418
+dundee_pur_150c,cell_area_um2,837142
 dundee_pur_150c,core_area_um2,2.42586e+06
 dundee_pur_150c,die_area_um2,2.5663e+06
 dundee_pur_150c,excepted_endpoints,9354
 dundee_pur_150c,exceptions,12
-dundee_pur_150c,hold_slack_ns,0.100293
+dundee_pur_150c,hold_slack_ns,0.055445
 dundee_pur_150c,max_delays_ns,46.6667
 dundee_pur_150c,period_ns,6.6667
-dundee_pur_150c,power_mw,35.3825
-dundee_pur_150c,setup_slack_ns,0.523968
+dundee_pur_150c,power_mw,34.7682
+dundee_pur_150c,setup_slack_ns,0.707827
 dundee_pur_150c,synth_cells,39732
 dundee_pur_150c,timed_endpoints,35195
-dundee_pur_150c,wire_length_um,2.70386e+06
+dundee_pur_150c,wire_length_um,2.69445e+06
 dundee_pur_150lp,bench_crossing_cycles,256
 dundee_pur_150lp,bench_latency_cycles,560
 dundee_pur_150lp,cell_area_um2,837351

@@ -19,19 +19,20 @@ at the centre.*
 | Target | Limit | Baseline | Kit-update ECO | Metal revision 1 | Speed grade 150 | 150 MHz low-power | Compact |
 |---|---|---|---|---|---|---|---|
 | `clk_core` | per part | 137.5 MHz | 137.5 MHz | 137.5 MHz | 150 MHz | 150 MHz | 150 MHz |
-| Setup, slow corner, `func` | 0 ns | +0.817 ns | +0.908 ns | +0.915 ns | +0.735 ns | +0.434 ns | +0.524 ns |
-| Hold, worst corner | 0 ns | +0.070 ns | +0.083 ns | +0.004 ns | +0.063 ns | +0.059 ns | +0.100 ns |
+| Setup, slow corner, `func` | 0 ns | +0.817 ns | +0.908 ns | +0.915 ns | +0.735 ns | +0.434 ns | +0.708 ns |
+| Hold, worst corner | 0 ns | +0.070 ns | +0.083 ns | +0.004 ns | +0.063 ns | +0.059 ns | +0.055 ns |
 | Crossing interval, latency | 256, 640 cycles | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 | 256, 560 |
 | Outline, pins, pin order | 2,940,000 um2 (compact 2,585,000), the baseline's pins | 2,100 x 1,400 um, release 1.5's pins | unchanged | unchanged | unchanged | unchanged | 1,962 x 1,308 um, release 1.5's pins |
-| Static IR drop | 1% (of 3% per rail) | 0.150% | 0.145% | 0.145% | 0.176% | 0.169% | 0.139% |
-| Grid current density | the kit's DC limits | 24.5% of the limit | 24.7% | 24.9% | 22.8% | 20.7% | 21.4% |
-| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 49.97 mW | 50.39 mW | 50.00 mW | 54.63 mW | 34.48 mW | 35.38 mW |
+| Static IR drop | 1% (of 3% per rail) | 0.150% | 0.145% | 0.145% | 0.176% | 0.169% | 0.158% |
+| Grid current density | the kit's DC limits | 24.5% of the limit | 24.7% | 24.9% | 22.8% | 20.7% | 21.2% |
+| Power at the sign-off workload | recorded (45.0 mW for the low-power and compact parts) | 49.97 mW | 50.39 mW | 50.00 mW | 54.63 mW | 34.48 mW | 34.77 mW |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
-The figures are from each part's sign-off at commit `88e0faa`, in `make signoff` or, for speed grade
-150 and the compact part, in a run of its own after their first runs ran out of memory (run record
-Acknowledged access and a short core reset, [runs/acknowledged_reset.rst](runs/acknowledged_reset.rst)).
-The current density is from `make current-density` on the same layouts.
+The figures are from `make signoff` at commit `a0071ff`, which built the six layouts from an empty build
+folder, signed each off and ran the project checks, the current density among them (run record Compact
+part: bank regions past the channel mouths, [runs/bank_mouths.rst](runs/bank_mouths.rst)). The
+baseline, the ECO, metal revision 1, speed grade 150 and the low-power part gave the figures of their
+layouts of `88e0faa` unchanged; the compact part was laid out anew with a changed floorplan.
 
 The low-power part (`dundee_pur_150lp`) has speed grade 150's function, clock, outline and pins, laid
 out anew for at least 20% less power. Its targets are the grade's, with at most 45.0 mW at the sign-off
@@ -41,7 +42,7 @@ the breakdown, the attempts and the comparison with the grade.
 
 The compact part (`dundee_pur_150c`) is the low-power part laid out anew in a 3:2 outline derived at
 62% utilization from its own synthesized netlist with scan: 1,962 x 1,308 um, 12.7% under the block's
-outline. The netlist of `88e0faa` fills it to 62.12% at freeze. The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
+outline. Its netlist fills it to 62.12% at freeze (`make signoff` at `a0071ff`). The run record Compact outline ([runs/compact_outline.rst](runs/compact_outline.rst))
 gives the derivation, the trial placement and global route, and the comparison with the low-power part.
 
 ## Status
@@ -51,24 +52,27 @@ mended for core resets. A core reset clears the port's acknowledge synchronizer,
 reset cut is performed after it instead of being acknowledged and lost (run record Register port and
 core reset), and the request to the core falls at the edge that raises `reg_ack`, so an acknowledged
 write is not performed again after a short core reset (run record Acknowledged access and a short core
-reset). The mends change every part. The six parts were laid out anew with both (the ECO derived again
+reset). The mends change every part, and the six parts were laid out anew with both (the ECO derived again
 from the new baseline, metal revision 1 laid out anew on the updated kit with the kit-update part's
-pins), and at `88e0faa` each gave `SIGNOFF PASS` with its figures recorded in
-[runs/signoff.csv](runs/signoff.csv): four in `make signoff`, and speed grade 150 and the compact part in
-runs of their own after their first runs were killed for want of memory. The project checks passed
-except one: the compact part's floorplan check finds its `bank0` channel 60.1% full before the clock
-tree, against the 60% rule. The block keeps release 1.5's pins ([flow/block_pins.def](flow/block_pins.def)),
-and so does the compact part ([flow/compact_pins.def](flow/compact_pins.def)); both pin tables equal the
-committed ones. `make handoff` at `d33a4e0` wrote the six view sets (66 views) of these layouts, and the
-abstracts of the five parts in the block's outline are one file. These layouts are not a release: no release run from a fresh clone and
-no `signoff run --release` has been made of them. `runs/acknowledged_reset_signoff.txt` holds their
-check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
+pins). The compact part's bank regions reach out of their channels' mouths into the arms, so that its
+banks hold 55.9% to 56.8% of their regions before the clock tree, under the floorplan check's 60% rule
+(run record Compact part: bank regions past the channel mouths). `make signoff` at `a0071ff` brought the
+six layouts up to date on a build folder that held the compact part's layout and some of the
+baseline's and the ECO's stages from the runs before it, signed them off two at a time and ran the
+project checks, and ended with exit 0 after 1 h 58 min: every part gave `SIGNOFF PASS` with the held bench at its
+tenth-edge bound (coverage and mutants included), and every project check passed. The baseline, the
+ECO, metal revision 1, speed grade 150 and the low-power part wrote their rows of
+[runs/signoff.csv](runs/signoff.csv) unchanged from `88e0faa`, and the compact part wrote new ones. The
+block keeps release 1.5's pins ([flow/block_pins.def](flow/block_pins.def)), and so does the compact part
+([flow/compact_pins.def](flow/compact_pins.def)); both pin tables equal the committed ones.
+`make handoff` on these layouts wrote the six view sets (66 views), and the abstracts of
+the five parts in the block's outline are one file. These layouts are not a release: no release run from
+a fresh clone and no `signoff run --release` has been made of them. `runs/bank_mouths_signoff.txt` holds
+their check lines, and `runs/signoff*_excerpt.txt` those of the 1.5 release sign-offs.
 
-Since `01db8f2` the held bench checks that no `reg_ack` rises before the tenth `clk_reg` edge after a
-register-clock reset, the interface specification's bound; the sign-offs of `88e0faa` ran it with the
-ninth. The RTL and layouts did not change, and at `01db8f2` every part passed the sign-off's lock, bench
-and gate-level checks with the tenth; its coverage and mutant checks were not run again (run record Held
-bench: first acknowledge after a register-clock reset, [runs/held_wake_edge.rst](runs/held_wake_edge.rst)).
+The held bench checks that no `reg_ack` rises before the tenth `clk_reg` edge after a register-clock
+reset, the interface specification's bound (run record Held bench: first acknowledge after a
+register-clock reset, [runs/held_wake_edge.rst](runs/held_wake_edge.rst)).
 
 Nothing is open in sign-off. The metal fill and density rules are the chip's, and the integration
 notes list what sign-off did not check. Known weaknesses, given in full in the run records and the
@@ -80,10 +84,8 @@ release history:
 - The acknowledge that a core reset clears is sampled for the request level, `reg_ack` and `reg_rdata`
   by one clock-gate latch. A reset that falls within that latch's setup and hold window at a `clk_reg`
   edge can leave it metastable; no analysis of its settling was made.
-- The compact part's `bank0` channel holds 60.1% cells before the clock tree, which fails the
-  floorplan check's 60% rule by 61 um2 (5 spare groups and 3,404 um2 of repair buffers in it); its
-  global route left 1 gcell edge over the flow's adjusted capacity, and detailed routing and DRC are
-  clean.
+- The compact part's global route leaves 4 gcell edges over the flow's adjusted capacity, by one track
+  each, at the south-west stack's halo corner and in the peak list; detailed routing and DRC are clean.
 - Metal revision 1's hold margin is +0.004 ns at the fast corner, into a macro's data input, above the
   0 ns target but the smallest of the six parts.
 - In the low-power and compact parts one mutant of the new logic survives the held bench as a listed miss (a stuck
@@ -96,7 +98,8 @@ release history:
 - The 1.1 to 1.3 and 1.5 release outputs were lost with the machines that made them; the records and
   excerpts hold their results.
 - The hand-off SDC comparison allows 0.5 ps, since two timing runs of the same files differed by
-  0.1 ps; the grade's comparison at `88e0faa` found 0.10 ps at most, in `shift`.
+  0.1 ps; the comparisons of the grade, the low-power part and the compact part at `a0071ff` found
+  0.00 ps, and the grade's at `88e0faa` 0.10 ps, in `shift`.
 - Metal revision 1's metal-only change of the 1.1 updated-kit layout (`flow/rev1.tcl`) and its checks
   are no longer built; they run at `2a9e047`.
 
@@ -114,10 +117,10 @@ a clean clone at `ae8f324` with an empty HOME and no kit variables set, 15 cores
 with nothing else running).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
-the project's own checks, sign-offs three at a time (2 h 16 min at `88e0faa` on layouts already built,
-which took 15 min in a make of their own; 2 h 30 min in the 1.5 release run at `2a9e047`). Three
-sign-offs side by side take most of the machine's 47 GB, so nothing else heavy should run beside
-them. Single steps are
+the project's own checks, `SIGNOFF_SIDE_BY_SIDE` sign-offs at a time, three unless set. With two at a
+time it took 1 h 58 min at `a0071ff`, of which 8 min for the layouts that were not yet built, and at
+most 29 GB of the machine's 47 GB (2 h 30 min in the 1.5 release run at `2a9e047`, three at a time). Three
+sign-offs side by side take most of the memory, so nothing else heavy should run beside them. Single steps are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `early`, `equivalence`,
 `check-floorplan` and `image`, and a stage reruns when the content of its inputs changes.
 `make handoff` collects the views of the six parts in `build/handoff`. Every `grade150-` target has a
