@@ -112,8 +112,8 @@ The test command, which CI runs, is:
 It checks the generated functional constraints against their body, runs the sign-off command's source
 checks of the block, metal revision 1, speed grade 150, the low-power part and the compact part, the
 block's register-reset test and the low-power banks' occupancy check, then synthesis and the flow through placement, the floorplan and scan check, the early
-sign-off in both modes and the equivalence of the placed netlist with the RTL (7 min 28 s on
-a clean clone at `ae8f324` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads,
+sign-off in both modes and the equivalence of the placed netlist with the RTL (7 min 59 s on
+a clean clone at `d226df3` with an empty HOME and no kit variables set, 15 cores, tools at 8 threads,
 with nothing else running).
 
 `make signoff` builds the five released parts and the compact part to GDS, signs each off under `build/signoff/` and runs
